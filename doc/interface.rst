@@ -1,0 +1,351 @@
+Barwon-GEMV interface
+=====================
+
+This document gives what is seen at the ports and registers of
+``gemv_engine``, fully enough to verify the block from it. The function and the
+pipeline are in *Barwon-GEMV specification*.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - north
+     - core clock, 1.1 GHz
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - north
+     - register clock, ``clk`` divided by two
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - core reset, active low
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - register reset, active low
+   * - ``w_data``
+     - in
+     - 256
+     - ``clk``
+     - west
+     - weight beat
+   * - ``w_valid``, ``w_last``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - weight beat valid, last beat of a frame
+   * - ``w_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - weight beat accepted
+   * - ``a_data``
+     - in
+     - 128
+     - ``clk``
+     - west
+     - activation beat
+   * - ``a_valid``, ``a_last``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - activation beat valid, last beat of a frame
+   * - ``a_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - activation beat accepted
+   * - ``r_data``
+     - out
+     - 64
+     - ``clk``
+     - east
+     - four BF16 results
+   * - ``r_valid``, ``r_last``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - result beat valid, last beat of a vector
+   * - ``r_ready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - result beat accepted
+   * - ``s_axi_awaddr``, ``s_axi_araddr``
+     - in
+     - 12
+     - ``axi_clk``
+     - north
+     - byte addresses
+   * - ``s_axi_awvalid``, ``s_axi_wvalid``, ``s_axi_bready``, ``s_axi_arvalid``, ``s_axi_rready``
+     - in
+     - 1
+     - ``axi_clk``
+     - north
+     - AXI4-Lite handshakes
+   * - ``s_axi_wdata``
+     - in
+     - 32
+     - ``axi_clk``
+     - north
+     - write data
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+     - ``axi_clk``
+     - north
+     - byte strobes
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid``
+     - out
+     - 1
+     - ``axi_clk``
+     - north
+     - AXI4-Lite handshakes
+   * - ``s_axi_bresp``, ``s_axi_rresp``
+     - out
+     - 2
+     - ``axi_clk``
+     - north
+     - ``OKAY`` (00) or ``SLVERR`` (10)
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - ``axi_clk``
+     - north
+     - read data
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - north
+     - scan shift enable, test mode; 0 in functional use
+   * - ``scan_in``
+     - in
+     - 8
+     - both
+     - north
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - both
+     - north
+     - scan chain outputs
+
+Chains 0 to 5 hold ``clk`` flops and chains 6 and 7 hold ``axi_clk`` flops.
+
+Streams
+~~~~~~~
+
+The three streams follow the usual valid/ready rules. A beat transfers at a
+rising ``clk`` edge where valid and ready are both high. ``w_ready``,
+``a_ready``, ``r_valid``, ``r_data`` and ``r_last`` come straight from
+registers, and every stream input is registered at its pins. The sender may
+raise valid without waiting for ready, and must hold a beat until it is taken.
+The block never withdraws ``r_valid`` or changes ``r_data`` before the beat is
+taken, except by a core reset.
+
+``w_ready`` and ``a_ready`` are high when no job runs, no start is pending (or
+a frame is open), and neither domain is in reset. The block can then take one
+beat every cycle.
+
+AXI4-Lite
+~~~~~~~~~
+
+The slave takes a write when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both
+high and no write response is waiting, and raises ``s_axi_awready`` and
+``s_axi_wready`` together for that one cycle. ``s_axi_bvalid`` follows in the
+next cycle and stays high until ``s_axi_bready``. A read is taken in the same
+way on ``s_axi_arvalid``, and ``s_axi_rvalid`` with its data follows in the next
+cycle. Bytes whose ``s_axi_wstrb`` bit is low keep their value. Address bits 1
+and 0 are ignored.
+
+A read and a write accepted at the same edge are both carried out. The read
+returns the value from before the write.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``CTRL``
+     - R/W
+     - 0x00000000
+     - see below
+   * - 0x004
+     - ``STATUS``
+     - R, W1C
+     - 0x00000000
+     - see below
+   * - 0x008
+     - ``COLS``
+     - R/W
+     - 0x00000040
+     - [6:0] column blocks of 64 columns, 1 to 64
+   * - 0x00C
+     - ``INFO``
+     - R
+     - ``LANES``
+     - [4:0] number of lanes
+   * - 0x040 + 4v
+     - ``VEC_SCALE`` v (0 to 3)
+     - R/W
+     - 0x00003F80
+     - [15:0] BF16 scale of vector v
+   * - 0x080 + 4r
+     - ``ROW_SCALE`` r (0 to ``LANES-1``)
+     - R/W
+     - 0x00003F80
+     - [15:0] BF16 scale of row r
+
+Bits not named read as zero and ignore writes. An access to any other offset,
+a write to ``INFO``, or a write of 0 or more than 64 to ``COLS`` gets
+``SLVERR``, changes nothing and reads zero.
+
+.. list-table:: CTRL
+   :header-rows: 1
+
+   * - bits
+     - name
+     - use
+   * - 0
+     - ``START``
+     - write 1 to request a job; reads 1 while the request is pending
+   * - 3:2
+     - ``VECTOR``
+     - slot (0 to 3) written by the next activation frame
+   * - 5:4
+     - ``BATCH``
+     - number of vectors in a job, minus one
+   * - 8
+     - ``PAUSE``
+     - reserved, reads 0
+
+.. list-table:: STATUS
+   :header-rows: 1
+
+   * - bits
+     - name
+     - use
+   * - 0
+     - ``BUSY``
+     - a job runs
+   * - 1
+     - ``DONE``
+     - the last job finished; cleared by a start or by writing 1
+   * - 2
+     - ``TILE_LOADED``
+     - a weight frame ended correctly and no frame has started since
+   * - 7:4
+     - ``VECTOR_LOADED``
+     - one bit a slot, as ``TILE_LOADED``
+   * - 8
+     - ``HALTED``
+     - reserved, reads 0
+   * - 9
+     - ``WEIGHT_ERROR``
+     - sticky: a weight frame ended early or late; write 1 to clear
+   * - 10
+     - ``ACT_ERROR``
+     - sticky: an activation frame ended early or late; write 1 to clear
+   * - 11
+     - ``START_ERROR``
+     - sticky: a start was refused; write 1 to clear
+
+The status flags are held in the core, so an AXI reset keeps them and a core
+reset clears them all. Writing 1 to ``DONE`` or an error bit clears it. Writing
+``STATUS`` never gets ``SLVERR``.
+
+Scales and ``CTRL.BATCH`` are copied when the core takes a start, and ``COLS``
+both then and at the first beat of each frame, so they may be written for the
+next job while a job runs.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - core (``clk``)
+     - register file (``axi_clk``)
+   * - ``rst_n`` alone
+     - job aborted, pipeline and result buffer emptied, ``w_ready``, ``a_ready``
+       and ``r_valid`` low, status flags clear, open frames closed
+     - kept; a pending start stays pending
+   * - ``axi_rst_n`` alone
+     - job and frames go on; ``w_ready`` and ``a_ready`` low while the reset
+       lasts
+     - reset values, AXI ready and valid outputs low
+   * - both
+     - as ``rst_n`` alone
+     - as ``axi_rst_n`` alone
+
+``rst_n`` must stay low for at least 2 ``clk`` cycles and ``axi_rst_n`` for at
+least 2 ``axi_clk`` cycles. ``w_ready`` and ``a_ready`` rise at the earliest on
+the fourth ``clk`` edge after both resets have risen. The AXI ready signals rise
+at the earliest on the fourth ``axi_clk`` edge after ``axi_rst_n`` rises. A
+transfer can complete on the first edge after a reset asserts, and never
+later while it lasts. A result vector cut by a core reset ends without
+``r_last`` and must be discarded.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - start written while a job runs, or while a start is pending
+     - refused with ``SLVERR``; ``START_ERROR`` is set; the running job and the
+       pending start are not changed
+   * - start written while a frame is open
+     - pending; taken after the frame's last beat has been written, with both
+       ready signals low for a cycle first
+   * - start written during a core reset
+     - pending; taken after the reset
+   * - stream beat offered while a job runs or a start is pending
+     - not taken; ready is low
+   * - register write while a job runs
+     - takes effect at the next job (scales, ``BATCH``, ``COLS``) or the next
+       frame (``VECTOR``, ``COLS``)
+   * - ``COLS`` or ``VECTOR`` written during a frame
+     - the open frame keeps the values copied at its first beat
+   * - AXI read and write to one register at the same edge
+     - the read returns the old value
+   * - ``STATUS`` flag set by the core and cleared by a write at the same edge
+     - the flag ends set
+   * - ``PAUSE`` written
+     - ignored in this revision

@@ -1,0 +1,411 @@
+Barwon-GEMV specification
+=========================
+
+The engine multiplies a tile of ternary weights, ``LANES`` rows by up to 4,096
+columns, with up to four INT8 activation vectors, and returns one BF16 result
+for each row and vector. The tile is held in eight weight banks and the vectors
+in four activation SRAMs. A skip selector drops activation groups that are all
+zero and issues up to two nonzero groups a cycle. The two weight words are read,
+steered to the lanes by an 8-to-2 crossbar and added into carry-save
+accumulators. One shared scaler turns each row sum into BF16.
+
+``LANES`` is 16. The top module is ``gemv_engine``, placed flat with its 12
+macros. The ports and registers are given in the interface document
+(*Barwon-GEMV interface*). This document gives the function, the pipeline with
+its exact cycle counts, the clocks and resets, and the physical plan.
+
+Data formats
+------------
+
+A group is 8 consecutive columns, so a full tile has 512 groups. Group ``g``
+lives in bank ``g mod 8`` at word address ``g / 8``. In a 256-bit weight word,
+row ``r`` and column ``c`` of the group sit at bits ``[16r + 2c +: 2]``.
+
+.. list-table:: Weight codes
+   :header-rows: 1
+
+   * - code
+     - weight
+   * - ``00``
+     - 0
+   * - ``01``
+     - +1
+   * - ``11``
+     - -1
+   * - ``10``
+     - reserved, reads as 0
+
+Rows at or above ``LANES`` are ignored.
+
+Activation element ``e`` is a signed byte. A 128-bit activation beat ``k``
+carries elements ``16k`` to ``16k+15``, element ``16k+i`` in bits ``[8i +: 8]``.
+A 256-bit activation word ``w`` carries elements ``32w`` to ``32w+31`` and so
+four groups, ``4w`` to ``4w+3``. Its low 128 bits are beat ``2w``. A group is
+skipped when all eight of its activations are zero.
+
+Row sums are exact. A row sum lies within ``±4096 × 128``, so each accumulator
+is 21 bits in two's complement, kept as a sum vector and a carry vector.
+
+Scaling
+~~~~~~~
+
+Each result is the exact product of the row sum, the row's scale and the
+vector's scale, rounded once to nearest even into BF16. The cases are taken in
+this order:
+
+1. If either scale is infinite or NaN, the result is the quiet NaN ``0x7FC0``.
+2. A subnormal scale reads as zero. If the sum or either scale is then zero, the
+   result is ``+0`` (``0x0000``).
+3. Otherwise the exact product is rounded to 8 significant bits, nearest even,
+   with an unbounded exponent. A rounded magnitude below ``2^-126`` gives a zero
+   with the product's sign, and one above the largest finite BF16 value gives an
+   infinity with the product's sign.
+
+For example, a sum of 511 with scales ``0x0080`` (``2^-126``) and ``0x3B00``
+(``2^-9``) is ``511 × 2^-135``. It rounds up to ``2^-126`` and gives ``0x0080``,
+not zero. A sum of 255 with the same scales rounds to ``255 × 2^-135``, below
+``2^-126``, and gives ``0x0000``. With a scale of ``0x8080`` instead, the first
+case gives ``0x8080`` and the second ``0x8000``.
+
+Operation
+---------
+
+Frames
+~~~~~~
+
+A weight frame writes the tile, one 256-bit beat a cycle. Beat ``k`` is group
+``k``, so it goes to bank ``k mod 8`` at address ``k / 8``. A frame for ``N``
+column blocks (the ``COLS`` register, 64 columns each) is ``8N`` beats long. An
+activation frame writes one vector slot, ``4N`` beats of 128 bits. Beat ``k`` of
+slot ``v`` goes to word ``(v mod 2) × 128 + k / 2`` of SRAM ``A(2(v / 2) + k mod
+2)``, so slots 0 and 1 sit in A0 and A1 and slots 2 and 3 in A2 and A3, with the
+low half of each 256-bit word in the even SRAM.
+
+``COLS`` and, for activation frames, ``CTRL.VECTOR`` are copied into the core
+at the first beat of each frame. Later register writes do not affect a frame
+that is open.
+
+A frame ends at its expected length with ``w_last`` (or ``a_last``) on the last
+beat. It then sets the tile-loaded flag (or the vector's loaded flag). Two
+faults are handled:
+
+* A last before the expected length ends the frame there. The frame error flag
+  is set and the loaded flag stays clear.
+* A frame that reaches its expected length without a last sets the frame error
+  flag and leaves the loaded flag clear. The following beats are accepted and
+  dropped up to and including the next beat with a last, so the next frame
+  starts in step. Dropped beats write nothing.
+
+The first beat of a frame clears the loaded flag of what it writes.
+
+Jobs
+~~~~
+
+Writing 1 to ``CTRL.START`` requests a job. The core takes the request when
+no job runs, no frame is open, both stream ready signals have been low for a
+cycle and every accepted beat has been written. It copies ``CTRL.BATCH``,
+``COLS``, the row scales and the vector scales, sets ``STATUS.BUSY`` and clears
+``STATUS.DONE``. A start written while a job runs or while a start is already
+pending is refused with ``SLVERR`` and sets ``STATUS.START_ERROR``.
+
+Neither stream is accepted while a job runs or while a start is pending and no
+frame is open.
+
+A job of batch ``B`` runs the tile against vectors 0 to ``B-1`` in turn, one
+pass each. Pass ``p`` returns ``ceil(LANES / 4)`` result beats, four rows a beat
+(row ``4k+j`` in bits ``[16j +: 16]`` of beat ``k``), with ``r_last`` on the
+last beat. Fields of rows at or above ``LANES`` are zero. When the last beat of
+the last pass is accepted, ``STATUS.BUSY`` falls and ``STATUS.DONE`` rises.
+
+Each pass ends with an end token that travels down the pipeline, so a pass with
+no nonzero group gives zero sums, and results of ``+0``.
+
+Pipeline
+--------
+
+Every stage below is one ``clk`` cycle. Cycle ``S`` is the cycle in which the
+selector chooses a group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - fetch F0
+     - address registers of the pair's two SRAMs hold the word address
+   * - fetch F1
+     - SRAM read; the word and its four zero flags are written into the word
+       queue at the end of the cycle
+   * - select S
+     - choose up to two groups and the end token; register bank requests and
+       activation groups
+   * - bank address S+1
+     - bank requests registered at the SRAM pins
+   * - bank read S+2
+     - SRAM read, captured in that bank's register
+   * - crossbar S+3
+     - 8-to-2 selection into two slot registers, with their activation groups
+   * - lane 1 S+4
+     - ternary select and the first half of the carry-save tree
+   * - lane 2 S+5
+     - rest of the tree and carry-save accumulation, at the end of the cycle
+   * - scaler
+     - six stages, one row a cycle
+
+Selection to accumulator update is exactly 6 cycles: the accumulators take the
+groups chosen in cycle ``S`` at the end of cycle ``S+5``.
+
+Fetch
+~~~~~
+
+The core takes a start at a clock edge, and the job's first cycle follows that
+edge. The fetch unit reads the words of pass 0, then of pass 1 and so on,
+``2N`` words a pass, one a cycle at most, from the job's first cycle on. It holds a credit count of words in flight
+and in the word queue. In each cycle of a job it issues the next word if that
+count, as registered at the start of the cycle, is below 5. An issued word is in
+the address registers in the next cycle (F0), is read in the cycle after (F1),
+and is in the queue three cycles after the cycle in which it was issued.
+
+Word queue and selection
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The word queue holds up to five words in order. The first three are the
+window, and the other two are the prefetch buffer. Each word carries its pass,
+its word index in the pass, a last-word flag and one pending bit for each of
+its four groups, set when the group's activations are not all zero.
+
+The current pass is the pass of the first word in the queue. In each cycle the
+selector works on the window words of the current pass, in order:
+
+1. The first pick is the first pending group.
+2. The second pick is the next pending group after it, if that group lies in a
+   different bank. Otherwise only one group issues in that cycle.
+3. The end token issues with the picks when the last word of the current pass
+   is in the window, no pending group of the pass is left after the picks, and
+   the holding registers are free.
+4. The window words of the current pass with no pending group left retire,
+   from the head, stopping at the first word that still has one. The last word
+   of a pass retires only in the cycle in which its end token issues.
+5. Retired words leave the queue, and a word arriving from the SRAMs joins its
+   end.
+
+Group ``g = 4w + i`` of a pass (word ``w``, group ``i`` of the word) is read
+from bank ``g mod 8`` at address ``g / 8``. Two groups of one word never share
+a bank.
+
+The holding registers are reserved when an end token issues, and freed when
+the scaler has read the last row out of them. While they are reserved, the
+selector still issues the groups of the current pass but holds its end token,
+and groups of the next pass wait behind it. The accumulators are never stalled.
+
+Lanes
+~~~~~
+
+Lane ``r`` takes bits ``[16r +: 16]`` of both slot words, so 16 ternary weights
+against 16 activations a cycle. A slot that carries no group has its activation
+group forced to zero. The 16 signed terms and the accumulator's sum and carry
+vectors are reduced in a carry-save tree, so no carry is propagated in a lane.
+When the end token reaches the lanes, the accumulators' next value goes into
+the holding registers and the accumulators clear, in the same cycle. A core
+reset clears the accumulators too, so a job cut short leaves no partial sum
+behind.
+
+Scaler and results
+~~~~~~~~~~~~~~~~~~
+
+The scaler reads the holding registers one row a cycle and works on a row for
+six cycles: resolve the carry-save sum, normalize, multiply, round, check the
+special cases, and pack. If the end token reached the accumulators at the end
+of cycle ``A``, row ``r`` is read in cycle ``A+1+r`` and its result is in the
+scaler's output register at the end of cycle ``A+6+r``. The packer takes it at
+the end of cycle ``A+7+r``. When that row completes a beat, the beat enters the
+two-entry result buffer at that same edge, and ``r_valid`` is high from the
+next cycle. ``r_ready`` drives only the buffer's own control. The scaler and the
+packer stall, as a whole, in every cycle that begins with two beats in the
+buffer, and each stalled cycle delays every later step of the pass by one.
+
+Cycle counts
+~~~~~~~~~~~~
+
+For one pass whose end token issues in cycle ``T``, the accumulators are
+updated at the end of cycle ``T+5``, and with ``r_ready`` high the last beat of
+a 16-row pass is accepted at the end of cycle ``T+28``.
+
+A dense tile of 4,096 columns takes 256 issue cycles. With half its groups
+zero at random, it takes about 140. Measured from the first ``clk`` edge after
+the ``axi_clk`` edge that accepts the start write, to the edge that accepts the
+last result beat, with ``r_ready`` high, one pass of a full tile takes about 290
+cycles dense and about 175 at half zero groups. The targets are 300 and 184.
+
+A short tile is limited by the scaler instead. The holding registers are freed
+at the end of the cycle in which the scaler reads row ``LANES-1``, and the next
+end token issues at the earliest in the cycle after, so end tokens are at least
+``LANES + 6`` cycles apart.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - use
+   * - ``clk``
+     - 0.909 ns (1.1 GHz)
+     - everything but the register interface
+   * - ``axi_clk``
+     - 1.818 ns (550 MHz)
+     - AXI4-Lite slave and register file
+
+``axi_clk`` is ``clk`` divided by two outside the block, and its rising edges
+coincide with every other rising edge of ``clk`` at the pins. The two clocks are
+timed together as synchronous, so crossings between them are single-cycle
+``clk`` paths timed by STA, with no synchronizers. A pulse sent from ``clk`` to
+``axi_clk`` lasts two ``clk`` cycles. A pulse from ``axi_clk`` lasts one
+``axi_clk`` cycle, so the core sees it on two edges and acts on it once.
+
+Resets
+------
+
+Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
+``axi_rst_n`` for ``axi_clk``. Each is asserted asynchronously into a two-stage
+synchronizer in its own domain (``reset_sync``) and released through it. The
+synchronizer's output resets the port handshake registers. A copy delayed by
+one cycle resets the logic behind them, so a port can complete a transfer on
+the first edge after its reset asserts, into logic that is still running, and
+never on a later edge while the logic is in reset. From the synchronizer on,
+resets are synchronous. In ``shift`` mode, ``test_mode`` makes the
+synchronizer's output follow its reset pin.
+
+Only control and handshake state is reset, with the accumulators and the status
+flags. Bank, slot, queue, lane and scaler data are not.
+
+.. list-table:: Reset lengths
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - first transfer after release
+   * - ``rst_n``
+     - 2 ``clk`` cycles
+     - stream ready rises at the earliest on the fourth ``clk`` edge after
+       ``rst_n`` rises
+   * - ``axi_rst_n``
+     - 2 ``axi_clk`` cycles
+     - AXI ready signals rise at the earliest on the fourth ``axi_clk`` edge
+       after ``axi_rst_n`` rises
+
+A core reset alone aborts any job, empties the pipeline, the holding
+reservation and the result buffer, drops ``w_ready``, ``a_ready`` and
+``r_valid``, clears every status flag and closes any open frame. A result vector
+can be cut without ``r_last``, and the receiver must discard it. The register
+file and the SRAM contents are kept, but the tile and the vectors must be
+loaded again before the next job, because their flags are clear. A start that
+is pending stays pending and is taken after the reset. A start that the core
+takes in the two cycles before the reset asserts is still acknowledged to the
+register file, so it is not run a second time.
+
+An AXI reset alone returns the register file to its reset values and holds the
+AXI ready signals low. A running job or open frame is not disturbed, because
+its parameters were copied into the core when it started. The status flags are
+kept, because they are held in the core. Both stream ready signals stay low
+while either domain is in reset.
+
+Modes
+-----
+
+In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift``, both are 1 and
+both clocks run at 10 ns. ``scan_en`` opens every clock gate through its test
+enable, so the gates' enable logic is observed in capture. Eight chains run
+from ``scan_in[i]`` to ``scan_out[i]``, and ``clk`` and ``axi_clk`` flops sit on
+separate chains, so no chain changes clock. The reset synchronizers are not
+scanned. Scan is inserted by the flow. The RTL holds the ports, with
+``scan_out`` tied low.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - clock
+     - work
+   * - ``gemv_engine``
+     - both
+     - top level: units and their wiring
+   * - ``reset_sync``
+     - own
+     - two-stage reset synchronizer with the ``test_mode`` bypass
+   * - ``axi_regfile``
+     - ``axi_clk``
+     - AXI4-Lite slave and registers, pending start
+   * - ``job_control``
+     - ``clk``
+     - start handshake, job parameters, status flags, stream ready gating
+   * - ``weight_loader``
+     - ``clk``
+     - weight input registers, frame checks, bank write requests
+   * - ``act_loader``
+     - ``clk``
+     - activation input registers, frame checks, SRAM write requests
+   * - ``act_store``
+     - ``clk``
+     - the four activation SRAMs, write and read ports
+   * - ``gemv_datapath``
+     - ``clk``
+     - fetch, selector, banks, crossbar and lanes, up to the holding registers
+   * - ``act_fetch``
+     - ``clk``
+     - fetch addresses and credit
+   * - ``skip_selector``
+     - ``clk``
+     - word queue, zero flags, picks, end tokens, holding reservation
+   * - ``weight_banks``
+     - ``clk``
+     - the eight weight SRAMs, bank requests, bank registers
+   * - ``crossbar``
+     - ``clk``
+     - 8-to-2 selection into the slot registers
+   * - ``lane``
+     - ``clk``
+     - one row: ternary select, carry-save tree, accumulator, holding
+   * - ``scaler``
+     - ``clk``
+     - six-stage BF16 scaling, one row a cycle
+   * - ``result_buffer``
+     - ``clk``
+     - beat packing, two-entry output buffer, result ports
+   * - ``sram_64x256``, ``sram_256x128``
+     - ``clk``
+     - wrappers of ``fakeram7_64x256`` and ``fakeram_256x128``
+
+Clock gates are inferred by synthesis from register enables and mapped to the
+kit's ICG cell, with its test enable on ``scan_en``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - size (µm)
+     - role
+   * - ``fakeram7_64x256``
+     - 8
+     - 33.25 × 46.80
+     - weight banks W0 to W7
+   * - ``fakeram_256x128``
+     - 4
+     - 16.72 × 84.00
+     - activation store A0 to A3
+
+Read data appears 218 ps after the clock edge. The macros have only typical
+Liberty, so timing derates them by 10% and every figure that depends on them is
+an estimate. The project has its own plain simulation models of both, because
+the kit ships none for the 64x256 macro and its 256x128 model ORs a write into
+the old word. A bank is never read and written in the same cycle, because
+streams are refused while a job runs.
