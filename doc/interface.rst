@@ -169,20 +169,37 @@ raise valid without waiting for ready, and must hold a beat until it is taken.
 The block never withdraws ``r_valid`` or changes ``r_data`` before the beat is
 taken, except by a core reset.
 
-``w_ready`` and ``a_ready`` are high when no job runs, no start is pending (or
-a frame is open), and neither domain is in reset. The block can then take one
-beat every cycle.
+``w_ready`` and ``a_ready`` are registers. Each rises or stays high at a
+``clk`` edge when, in the cycle before that edge, neither domain is in reset
+(see Resets), no job runs, and either no start is pending or the stream has a
+frame that stays open after the edge. A frame stays open after an edge unless
+that edge takes its closing beat, which is the beat with ``w_last`` (or
+``a_last``) or the beat that reaches the frame's expected length. Beats that
+are dropped after a frame without a last do not count as an open frame. When
+ready is high the block takes one beat every cycle.
+
+So while a start is pending, a stream with an open frame keeps its ready high
+and drops it at the edge that takes the closing beat, and a stream without one
+holds its ready low. A frame queued behind the closing beat waits until the
+job has ended. The job counts as running up to the edge after the one that
+accepts its last result beat, so ready rises at the earliest at the second edge
+after that acceptance.
 
 AXI4-Lite
 ~~~~~~~~~
 
-The slave takes a write when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both
-high and no write response is waiting, and raises ``s_axi_awready`` and
-``s_axi_wready`` together for that one cycle. ``s_axi_bvalid`` follows in the
-next cycle and stays high until ``s_axi_bready``. A read is taken in the same
-way on ``s_axi_arvalid``, and ``s_axi_rvalid`` with its data follows in the next
-cycle. Bytes whose ``s_axi_wstrb`` bit is low keep their value. Address bits 1
-and 0 are ignored.
+When an ``axi_clk`` edge sees ``s_axi_awvalid`` and ``s_axi_wvalid`` both high
+and ``s_axi_bvalid`` low, ``s_axi_awready`` and ``s_axi_wready`` rise together
+for the next cycle only. The write takes effect at the end of that cycle, and
+``s_axi_bvalid`` with its response is high from the next cycle until
+``s_axi_bready``. Reads work the same way: an edge that sees ``s_axi_arvalid``
+high and ``s_axi_rvalid`` low raises ``s_axi_arready`` for one cycle, the
+register is read at the end of that cycle, and ``s_axi_rvalid`` with the data
+follows. For example, with both write valid signals raised in cycle 1, the
+ready signals are high in cycle 2 and ``s_axi_bvalid`` from cycle 3.
+
+Bytes whose ``s_axi_wstrb`` bit is low keep their value. Address bits 1 and 0
+are ignored. A write that gets ``SLVERR`` changes nothing.
 
 A read and a write accepted at the same edge are both carried out. The read
 returns the value from before the write.
@@ -230,8 +247,10 @@ Registers
      - [15:0] BF16 scale of row r
 
 Bits not named read as zero and ignore writes. An access to any other offset,
-a write to ``INFO``, or a write of 0 or more than 64 to ``COLS`` gets
-``SLVERR``, changes nothing and reads zero.
+a write to ``INFO``, or a ``COLS`` write whose 32-bit value after the byte
+strobes is 0 or more than 64 gets ``SLVERR``. A read that gets ``SLVERR``
+returns zero. For example, writing 0x00000100 with ``s_axi_wstrb`` 0x2 to a
+``COLS`` of 64 would give 0x00000140, so the write is refused.
 
 .. list-table:: CTRL
    :header-rows: 1
@@ -284,8 +303,16 @@ a write to ``INFO``, or a write of 0 or more than 64 to ``COLS`` gets
      - sticky: a start was refused; write 1 to clear
 
 The status flags are held in the core, so an AXI reset keeps them and a core
-reset clears them all. Writing 1 to ``DONE`` or an error bit clears it. Writing
-``STATUS`` never gets ``SLVERR``.
+reset clears them all. Writing 1 to ``DONE`` or an error bit clears it at the
+first ``clk`` edge after the write takes effect. Writing ``STATUS`` never gets
+``SLVERR``.
+
+``STATUS`` shows the end of a job from the cycle after the edge that accepts
+the job's last result beat, with ``BUSY`` at 0 and ``DONE`` at 1. The loaded
+flags and the frame error flags change from the second cycle after the edge
+that takes the beat which decides them (a frame's first beat or its closing
+beat). ``START_ERROR`` reads 1 from the second ``clk`` cycle after the refused
+write takes effect.
 
 Scales and ``CTRL.BATCH`` are copied when the core takes a start, and ``COLS``
 both then and at the first beat of each frame, so they may be written for the
@@ -313,11 +340,18 @@ Resets
      - as ``axi_rst_n`` alone
 
 ``rst_n`` must stay low for at least 2 ``clk`` cycles and ``axi_rst_n`` for at
-least 2 ``axi_clk`` cycles. ``w_ready`` and ``a_ready`` rise at the earliest on
-the fourth ``clk`` edge after both resets have risen. The AXI ready signals rise
-at the earliest on the fourth ``axi_clk`` edge after ``axi_rst_n`` rises. A
-transfer can complete on the first edge after a reset asserts, and never
-later while it lasts. A result vector cut by a core reset ends without
+least 2 ``axi_clk`` cycles. After release, ``w_ready`` and ``a_ready`` rise at
+the earliest on the fourth ``clk`` edge after ``rst_n`` rises, and not before
+the ``clk`` edge that follows the third ``axi_clk`` edge after ``axi_rst_n``
+rises. For example, with both pins rising in one cycle just after an
+``axi_clk`` edge, the AXI reset decides and ready rises on the seventh ``clk``
+edge. The AXI ready signals rise at the earliest on the
+fourth ``axi_clk`` edge after ``axi_rst_n`` rises.
+
+A transfer can complete on the first edge after a reset asserts, and never
+later while it lasts. The same holds for a pending start, which the core can
+take at the first ``clk`` edge after ``rst_n`` falls. That job is aborted at
+once and is not run again. A result vector cut by a core reset ends without
 ``r_last`` and must be discarded.
 
 Requests that meet
@@ -332,20 +366,38 @@ Requests that meet
      - refused with ``SLVERR``; ``START_ERROR`` is set; the running job and the
        pending start are not changed
    * - start written while a frame is open
-     - pending; taken after the frame's last beat has been written, with both
-       ready signals low for a cycle first
+     - pending; that stream's ready stays high up to the edge that takes the
+       closing beat, and the other stream's ready is low. The start is taken at
+       the first edge for which both ready signals were low in the cycle before,
+       no beat was taken at the edge before, and no frame is open
+   * - start written while a stream drops beats after a frame without a last
+     - pending; the dropping does not delay the start. The beats left are
+       taken and dropped after the job, up to and including the next beat with
+       a last
+   * - first beat of a frame taken at the first ``clk`` edge after a ``START``
+       write takes effect
+     - taken, because ready was set before the core saw the start; the frame
+       then counts as open and is served
+   * - start written while ``BUSY`` reads 0 but the job's last result beat was
+       accepted only at the edge before
+     - accepted and pending; taken at the earliest at the second edge after
+       that acceptance
    * - start written during a core reset
      - pending; taken after the reset
-   * - stream beat offered while a job runs or a start is pending
+   * - stream beat offered while a job runs, or while a start is pending and
+       the stream has no open frame
      - not taken; ready is low
    * - register write while a job runs
      - takes effect at the next job (scales, ``BATCH``, ``COLS``) or the next
        frame (``VECTOR``, ``COLS``)
    * - ``COLS`` or ``VECTOR`` written during a frame
-     - the open frame keeps the values copied at its first beat
+     - the open frame keeps the values copied at the edge that took its first
+       beat, including a write that takes effect at that same edge
    * - AXI read and write to one register at the same edge
      - the read returns the old value
-   * - ``STATUS`` flag set by the core and cleared by a write at the same edge
-     - the flag ends set
+   * - ``STATUS`` flag set by the core near the edge at which a write of 1
+       clears it
+     - the flag ends set if it first reads 1 in the cycle just before that
+       edge or in the cycle just after it, and ends clear if it read 1 earlier
    * - ``PAUSE`` written
      - ignored in this revision

@@ -82,8 +82,8 @@ slot ``v`` goes to word ``(v mod 2) × 128 + k / 2`` of SRAM ``A(2(v / 2) + k mo
 low half of each 256-bit word in the even SRAM.
 
 ``COLS`` and, for activation frames, ``CTRL.VECTOR`` are copied into the core
-at the first beat of each frame. Later register writes do not affect a frame
-that is open.
+at the ``clk`` edge that takes the first beat of each frame. Later register
+writes do not affect a frame that is open.
 
 A frame ends at its expected length with ``w_last`` (or ``a_last``) on the last
 beat. It then sets the tile-loaded flag (or the vector's loaded flag). Two
@@ -94,28 +94,39 @@ faults are handled:
 * A frame that reaches its expected length without a last sets the frame error
   flag and leaves the loaded flag clear. The following beats are accepted and
   dropped up to and including the next beat with a last, so the next frame
-  starts in step. Dropped beats write nothing.
+  starts in step. Dropped beats write nothing. A stream that is dropping beats
+  does not hold back a start. Its ready is low during the job, and the dropping
+  goes on after it.
 
 The first beat of a frame clears the loaded flag of what it writes.
 
 Jobs
 ~~~~
 
-Writing 1 to ``CTRL.START`` requests a job. The core takes the request when
-no job runs, no frame is open, both stream ready signals have been low for a
-cycle and every accepted beat has been written. It copies ``CTRL.BATCH``,
-``COLS``, the row scales and the vector scales, sets ``STATUS.BUSY`` and clears
-``STATUS.DONE``. A start written while a job runs or while a start is already
-pending is refused with ``SLVERR`` and sets ``STATUS.START_ERROR``.
+Writing 1 to ``CTRL.START`` requests a job. The core takes the request at a
+``clk`` edge when no job runs, no frame is open, both stream ready signals were
+low in the cycle before and no beat was taken at the edge before, so every
+accepted beat has been written. It copies ``CTRL.BATCH``, ``COLS``, the row
+scales and the vector scales, sets ``STATUS.BUSY`` and clears ``STATUS.DONE``.
+A start written while a job runs or while a start is already pending is refused
+with ``SLVERR`` and sets ``STATUS.START_ERROR``.
 
-Neither stream is accepted while a job runs or while a start is pending and no
-frame is open.
+Neither stream is accepted while a job runs. While a start is pending, a
+stream with an open frame is served up to and including its closing beat, and
+a stream without one is not, so back-to-back frames cannot hold a start back.
+To drop ready at the very edge that takes the closing beat, each ready register
+looks at valid and last on the pins through a few gates. That path starts after
+the input budget (364 ps for weights, 455 ps for activations), so it is kept
+short. *Barwon-GEMV interface*, section Streams, gives the exact rule.
 
 A job of batch ``B`` runs the tile against vectors 0 to ``B-1`` in turn, one
 pass each. Pass ``p`` returns ``ceil(LANES / 4)`` result beats, four rows a beat
 (row ``4k+j`` in bits ``[16j +: 16]`` of beat ``k``), with ``r_last`` on the
-last beat. Fields of rows at or above ``LANES`` are zero. When the last beat of
-the last pass is accepted, ``STATUS.BUSY`` falls and ``STATUS.DONE`` rises.
+last beat. Fields of rows at or above ``LANES`` are zero. From the cycle after
+the edge that accepts the last beat of the last pass, ``STATUS.BUSY`` reads 0
+and ``STATUS.DONE`` reads 1. The core's own busy register falls one edge later,
+so stream ready and the next start come at the earliest at the second edge
+after that acceptance.
 
 Each pass ends with an end token that travels down the pipeline, so a pass with
 no nonzero group gives zero sums, and results of ``+0``.
@@ -281,20 +292,10 @@ synchronizer's output follow its reset pin.
 Only control and handshake state is reset, with the accumulators and the status
 flags. Bank, slot, queue, lane and scaler data are not.
 
-.. list-table:: Reset lengths
-   :header-rows: 1
-
-   * - reset
-     - minimum low time
-     - first transfer after release
-   * - ``rst_n``
-     - 2 ``clk`` cycles
-     - stream ready rises at the earliest on the fourth ``clk`` edge after
-       ``rst_n`` rises
-   * - ``axi_rst_n``
-     - 2 ``axi_clk`` cycles
-     - AXI ready signals rise at the earliest on the fourth ``axi_clk`` edge
-       after ``axi_rst_n`` rises
+Each reset must stay low for at least 2 cycles of its own clock. The first
+transfers after release are given in *Barwon-GEMV interface*, section Resets.
+A stream can take a beat only when the logic behind both resets has left
+reset, because a frame copies ``COLS`` from the register file.
 
 A core reset alone aborts any job, empties the pipeline, the holding
 reservation and the result buffer, drops ``w_ready``, ``a_ready`` and
@@ -302,9 +303,11 @@ reservation and the result buffer, drops ``w_ready``, ``a_ready`` and
 can be cut without ``r_last``, and the receiver must discard it. The register
 file and the SRAM contents are kept, but the tile and the vectors must be
 loaded again before the next job, because their flags are clear. A start that
-is pending stays pending and is taken after the reset. A start that the core
-takes in the two cycles before the reset asserts is still acknowledged to the
-register file, so it is not run a second time.
+is pending stays pending and is taken after the reset. The core acknowledges a
+start it has taken to the register file over two ``clk`` cycles, from a register
+that no reset clears. A start taken just before a core reset, or at its first
+edge while the logic behind the handshake registers still runs, is therefore
+aborted by the reset and not run a second time.
 
 An AXI reset alone returns the register file to its reset values and holds the
 AXI ready signals low. A running job or open frame is not disturbed, because

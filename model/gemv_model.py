@@ -67,11 +67,6 @@ OUTPUTS = (
     ("scan_out", 8),
 )
 
-IDLE = 0
-OPEN = 1
-DROP = 2
-
-
 def bf16_result(row_sum, row_scale, vector_scale):
     """Row sum times both BF16 scales, rounded once to nearest even."""
     scales = (row_scale, vector_scale)
@@ -164,59 +159,78 @@ class PickRecord:
 
 
 class FrameLoader:
-    """Input register and frame checks of one stream."""
+    """Input register, frame checks and ready of one stream."""
 
     def __init__(self, beats_per_block):
         self.beats_per_block = beats_per_block
+        self.length = 0
+        self.slot = 0
+        self.in_last = False
+        self.reset_port()
         self.reset()
+
+    def reset_port(self):
+        self.ready = False
 
     def reset(self):
         self.in_valid = False
-        self.in_data = 0
-        self.in_last = False
-        self.state = IDLE
+        self.open = False
+        self.dropping = False
         self.count = 0
-        self.length = 0
-        self.slot = 0
         self.write = None
 
     def idle(self):
-        return not self.in_valid and self.write is None
+        return not self.ready and not self.in_valid and self.write is None and not self.open
 
-    def edge(self, fire, data, last, cols, vector):
-        # Frame checks work on the input register, one edge after the transfer,
-        # and COLS and CTRL.VECTOR are copied at that edge.
-        opened = completed = error = False
-        write = None
+    def edge(self, valid, data, last, cols, vector, enable, pending):
+        fire = self.ready and valid
 
-        if self.in_valid:
-            if self.state == DROP:
-                if self.in_last:
-                    self.state = IDLE
+        # The beat in the input register is checked one edge after its transfer.
+        open_next = self.open
+        drop_next = self.dropping
+        index_next = self.count
+        first = completed = error = False
+        if self.in_valid and self.dropping:
+            drop_next = not self.in_last
+        elif self.in_valid:
+            first = not self.open
+            at_length = self.count == self.length * self.beats_per_block - 1
+            if self.in_last or at_length:
+                open_next = False
+                drop_next = not self.in_last
+                index_next = 0
+                completed = self.in_last and at_length
+                error = not completed
             else:
-                if self.state == IDLE:
-                    self.length = cols * self.beats_per_block
-                    self.slot = vector
-                    self.count = 0
-                    self.state = OPEN
-                    opened = True
-                write = (self.slot, self.count, self.in_data)
-                if self.in_last:
-                    completed = self.count == self.length - 1
-                    error = not completed
-                    self.state = IDLE
-                elif self.count == self.length - 1:
-                    error = True
-                    self.state = DROP
-                else:
-                    self.count += 1
+                open_next = True
+                index_next = self.count + 1
+        event_slot = self.slot
 
-        self.write = write
-        self.in_valid = fire
+        # The beat taken at this edge gets its write request at once, and a
+        # first beat takes COLS and CTRL.VECTOR as they are at this edge.
+        slot_next = self.slot if open_next else vector
+        self.write = (slot_next, index_next, data) if fire and not drop_next else None
+        if self.ready and not open_next:
+            self.length = cols
+            self.slot = vector
+
+        # While a start is pending, ready stays high only for a frame that is
+        # still open after this edge.
         if fire:
-            self.in_data = data
+            final = open_next and index_next == self.length * self.beats_per_block - 1
+            open_after = not drop_next and not (last or final)
+        else:
+            open_after = open_next
+        ready = enable and (not pending or open_after)
+
+        self.open = open_next
+        self.dropping = drop_next
+        self.count = index_next
+        self.in_valid = fire
+        if self.ready:
             self.in_last = bool(last)
-        return opened, completed, error, self.slot
+        self.ready = ready
+        return first, completed, error, event_slot
 
 
 class GemvModel:
@@ -238,9 +252,8 @@ class GemvModel:
         self._reset_axi_ports()
         self._reset_axi_logic()
 
-        self.w_ready = False
-        self.a_ready = False
         self.r_valid = False
+        self.take_ack = [False, False]
         self.w_loader = FrameLoader(8)
         self.a_loader = FrameLoader(4)
         self.holding = [0] * LANES
@@ -272,14 +285,12 @@ class GemvModel:
     def _reset_core_logic(self):
         self.busy = False
         self.done = False
+        self.final_popped = False
         self.tile_loaded = False
         self.vector_loaded = [False] * VECTORS
-        self.weight_error = False
-        self.act_error = False
-        self.start_error = False
-        self.take_ack = [False, False]
+        self.errors = 0
+        self.error_set = 0
         self.clear_seen = False
-        self.start_error_seen = False
 
         self.w_loader.reset()
         self.a_loader.reset()
@@ -303,8 +314,8 @@ class GemvModel:
     def outputs(self):
         head = self.buffer[0] if self.buffer else (0, False, 0)
         return {
-            "w_ready": int(self.w_ready),
-            "a_ready": int(self.a_ready),
+            "w_ready": int(self.w_loader.ready),
+            "a_ready": int(self.a_loader.ready),
             "r_valid": int(self.r_valid),
             "r_last": int(head[1]),
             "r_data": head[0],
@@ -320,14 +331,14 @@ class GemvModel:
         }
 
     def status(self):
-        value = int(self.busy) * STATUS_BUSY
-        value |= int(self.done) * STATUS_DONE
+        # The job's end shows from the cycle after its last beat is accepted,
+        # one cycle before the busy and done registers change.
+        value = int(self.busy and not self.final_popped) * STATUS_BUSY
+        value |= int(self.done or self.final_popped) * STATUS_DONE
         value |= int(self.tile_loaded) * STATUS_TILE_LOADED
         for slot in range(VECTORS):
             value |= int(self.vector_loaded[slot]) << (4 + slot)
-        value |= int(self.weight_error) * STATUS_WEIGHT_ERROR
-        value |= int(self.act_error) * STATUS_ACT_ERROR
-        value |= int(self.start_error) * STATUS_START_ERROR
+        value |= self.errors | self.error_set
         return value
 
     def step(self, inputs):
@@ -345,7 +356,7 @@ class GemvModel:
 
         # values that cross between the domains
         core_view = {
-            "busy": self.busy,
+            "busy": bool(self.status() & STATUS_BUSY),
             "status": self.status(),
             "ack": self.take_ack[0] or self.take_ack[1],
         }
@@ -362,7 +373,8 @@ class GemvModel:
 
         if axi_edge:
             self._axi_edge(inputs, core_view, axi_port_reset, axi_logic_reset)
-        self._core_edge(inputs, axi_view, core_port_reset, core_logic_reset, axi_port_reset)
+        self._core_edge(inputs, axi_view, core_port_reset, core_logic_reset,
+                        axi_port_reset or axi_logic_reset)
 
         self.core_delayed = core_port_reset
         self.core_sync = [inputs["rst_n"], self.core_sync[0]]
@@ -552,34 +564,28 @@ class GemvModel:
         else:
             self.accumulators = [self.accumulators[row] + sums[row] for row in range(LANES)]
 
-    def _core_edge(self, inputs, axi, port_reset, logic_reset, axi_port_reset):
-        w_fire = self.w_ready and inputs["w_valid"]
-        a_fire = self.a_ready and inputs["a_valid"]
+    def _core_edge(self, inputs, axi, port_reset, logic_reset, axi_hold):
         r_fire = self.r_valid and inputs["r_ready"]
 
         # start take
-        # A dropping frame counts as open. No take is made once the reset
-        # synchronizer has asserted, so the acknowledge always lasts two cycles.
-        frame_open = self.w_loader.state != IDLE or self.a_loader.state != IDLE
-        take = (axi["pending"] and not self.busy and not self.w_ready and not self.a_ready
-                and not frame_open and self.w_loader.idle() and self.a_loader.idle()
-                and not port_reset and not logic_reset)
-
-        # stream ready
-        # Both streams share one condition, and the AXI side is judged by its
-        # synchronizer output.
-        ready = (not self.busy and not (axi["pending"] and not frame_open)
-                 and not logic_reset and not axi_port_reset and not port_reset)
+        # A stream that is dropping beats does not hold a start back. A take
+        # at the first edge of a core reset is acknowledged all the same,
+        # because the acknowledge register is not reset.
+        take = (axi["pending"] and not self.busy and not logic_reset and not axi_hold
+                and not any(self.take_ack) and self.w_loader.idle() and self.a_loader.idle())
 
         # SRAM reads and writes
         fetch_read = self._fetch_read()
         self._write_srams()
 
         # loaders
+        enable = not self.busy and not logic_reset and not axi_hold
         w_opened, w_completed, w_error, _ = self.w_loader.edge(
-            w_fire, inputs["w_data"], inputs["w_last"], axi["cols"], 0)
+            inputs["w_valid"], inputs["w_data"], inputs["w_last"], axi["cols"], 0,
+            enable, axi["pending"])
         a_opened, a_completed, a_error, a_slot = self.a_loader.edge(
-            a_fire, inputs["a_data"], inputs["a_last"], axi["cols"], axi["vector"])
+            inputs["a_valid"], inputs["a_data"], inputs["a_last"], axi["cols"], axi["vector"],
+            enable, axi["pending"])
 
         # fetch
         total = self.job_batch * 2 * self.job_cols
@@ -641,22 +647,22 @@ class GemvModel:
 
         # status flags
         # Pulses from the register file last two clk cycles and act once, at
-        # the first edge. A flag set at that same edge stays set.
+        # the first edge. An error event is held for a cycle before it joins
+        # its flag, so a clear at the event's edge or the next one loses.
         clear = axi["clear"] if axi["clear"] and not self.clear_seen else 0
-        set_start_error = axi["start_error"] and not self.start_error_seen
         self.clear_seen = bool(axi["clear"])
-        self.start_error_seen = bool(axi["start_error"])
 
         if take:
             self.done = False
-        elif job_complete:
+        elif self.final_popped:
             self.done = True
         elif clear & STATUS_DONE:
             self.done = False
         if take:
             self.busy = True
-        elif job_complete:
+        elif self.final_popped:
             self.busy = False
+        self.final_popped = job_complete
 
         if w_opened:
             self.tile_loaded = False
@@ -666,9 +672,9 @@ class GemvModel:
             self.vector_loaded[a_slot] = False
         if a_completed:
             self.vector_loaded[a_slot] = True
-        self.weight_error = w_error or (self.weight_error and not clear & STATUS_WEIGHT_ERROR)
-        self.act_error = a_error or (self.act_error and not clear & STATUS_ACT_ERROR)
-        self.start_error = set_start_error or (self.start_error and not clear & STATUS_START_ERROR)
+        self.errors = self.error_set | (self.errors & ~clear)
+        self.error_set = (int(w_error) * STATUS_WEIGHT_ERROR | int(a_error) * STATUS_ACT_ERROR
+                          | int(axi["start_error"]) * STATUS_START_ERROR)
 
         self.take_ack = [take, self.take_ack[0]]
 
@@ -689,11 +695,11 @@ class GemvModel:
         self.reserved = reserved
         self.buffer = buffer
 
-        self.w_ready = ready
-        self.a_ready = ready
-
         if logic_reset:
             self._reset_core_logic()
+        if port_reset:
+            self.w_loader.reset_port()
+            self.a_loader.reset_port()
         self.r_valid = bool(self.buffer) and not port_reset
 
 

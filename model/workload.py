@@ -683,6 +683,30 @@ def sustained_program(bench):
     yield from bench.start(2)
     yield from bench.wait_status(STATUS_BUSY | STATUS_DONE, STATUS_DONE)
 
+    # Start pending across back-to-back frames, with a frame waiting on the
+    # other stream. The frames repeat loaded data, so the job's inputs stay.
+    if bench.config["vector"] != 1:
+        yield from bench.write(CTRL, bench.ctrl(vector=1))
+    frame = bench.send_vector(1, vectors[1], 4, gap_chance=0.5)
+    bench.send_vector(1, vectors[1], 4)
+    yield from bench.wait_until(lambda: frame.sent >= 2)
+    yield from bench.start(2)
+    assert not frame.done, "the start was written after the frame closed"
+    bench.send_tile(tile, 4)
+    yield from bench.wait_status(STATUS_BUSY | STATUS_DONE, STATUS_DONE)
+    yield from bench.wait_until(lambda: bench.weights.idle() and bench.activations.idle())
+
+    # Start pending while a frame runs past its length. The extra beats are
+    # dropped after the job.
+    frame = bench.send_vector(1, vectors[1], 4, fault="late", gap_chance=0.5)
+    yield from bench.wait_until(lambda: frame.sent >= 2)
+    yield from bench.start(2)
+    assert not frame.done, "the start was written after the frame closed"
+    yield from bench.wait_status(STATUS_BUSY | STATUS_DONE, STATUS_DONE)
+    yield from bench.wait_until(lambda: bench.activations.idle())
+    yield from bench.wait_status(STATUS_ACT_ERROR | 0x20, STATUS_ACT_ERROR)
+    yield from bench.write(STATUS, STATUS_ACT_ERROR)
+
     # COLS and VECTOR written during a frame, then an AXI reset in mid-frame
     yield from bench.write(COLS, 64)
     yield from bench.write(CTRL, bench.ctrl(vector=3))

@@ -27,6 +27,9 @@ module act_loader (
   logic       drop_next;
   logic       frame_open;
   logic       frame_open_next;
+  logic       final_next;
+  logic       closing;
+  logic       open_after;
   logic       first;
   logic       complete;
   logic [1:0] slot;
@@ -43,17 +46,21 @@ module act_loader (
     .drop_next       (drop_next),
     .frame_open      (frame_open),
     .frame_open_next (frame_open_next),
+    .final_next      (final_next),
     .first           (first),
     .complete        (complete),
     .error           (error_set)
   );
 
-  // Ready, at half rate for an open frame while a start is pending
+  // Ready, held for an open frame up to its closing beat while a start is pending
+  assign closing = a_last || final_next;
+  assign open_after = (a_valid && a_ready) ? !drop_next && !closing : frame_open_next;
+
   always_ff @(posedge clk) begin
     if (port_rst)
       a_ready <= 1'b0;
     else
-      a_ready <= stream_enable && (!start_pending || (frame_open_next && !a_ready));
+      a_ready <= stream_enable && (!start_pending || open_after);
   end
 
   // Input registers

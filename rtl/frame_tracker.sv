@@ -12,6 +12,7 @@ module frame_tracker #(
   output logic                 drop_next,
   output logic                 frame_open,
   output logic                 frame_open_next,
+  output logic                 final_next,
   output logic                 first,
   output logic                 complete,
   output logic                 error
@@ -26,6 +27,9 @@ module frame_tracker #(
   // The beat in the input registers is number count of its frame
   assign final_block = 6'(length - 7'd1);
   assign at_length = count == {final_block, {BlockBits{1'b1}}};
+
+  // The next beat taken would reach the frame's length
+  assign final_next = frame_open_next && index_next == {final_block, {BlockBits{1'b1}}};
 
   always_comb begin
     frame_open_next = frame_open;

@@ -26,6 +26,9 @@ module weight_loader (
   logic       drop_next;
   logic       frame_open;
   logic       frame_open_next;
+  logic       final_next;
+  logic       closing;
+  logic       open_after;
 
   frame_tracker #(.BlockBits(3)) frame (
     .clk             (clk),
@@ -38,20 +41,25 @@ module weight_loader (
     .drop_next       (drop_next),
     .frame_open      (frame_open),
     .frame_open_next (frame_open_next),
+    .final_next      (final_next),
     .first           (tile_clear),
     .complete        (tile_set),
     .error           (error_set)
   );
 
   // Ready
-  // While a start is pending, an open frame is served every other cycle so
-  // that the beat which closes it is seen before ready is raised again. Beats
-  // that are being dropped do not hold the start back.
+  // While a start is pending, ready stays high only for a frame that is still
+  // open after this edge, so it falls at the edge that takes the closing beat.
+  // This reads w_valid and w_last straight from the pins. Beats that are being
+  // dropped do not hold the start back.
+  assign closing = w_last || final_next;
+  assign open_after = (w_valid && w_ready) ? !drop_next && !closing : frame_open_next;
+
   always_ff @(posedge clk) begin
     if (port_rst)
       w_ready <= 1'b0;
     else
-      w_ready <= stream_enable && (!start_pending || (frame_open_next && !w_ready));
+      w_ready <= stream_enable && (!start_pending || open_after);
   end
 
   // Input registers
