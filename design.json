@@ -24,24 +24,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "axi_clk", "period_ns": 1.818, "target_ns": 1.818}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.818,
+      "target_ns": 1.818
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "gemv_engine_tb",
-    "files": ["tb/gemv_engine_ref.sv", "tb/gemv_engine_tb.sv"],
+    "files": [
+      "tb/gemv_engine_ref.sv",
+      "tb/gemv_engine_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/scaler_cases.hex"],
+    "data": [
+      "tests/cases/scaler_cases.hex"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=review",
+      "+test=resets",
+      "+test=frames",
+      "+test=axi",
+      "+test=scaler",
+      "+test=backpressure",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2",
+      "+test=mixed +seed=3",
+      "+test=mixed +seed=4",
+      "+test=resets +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/gemv_model.py",
-  "macros": ["fakeram7_64x256", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/gemv_engine_func.sdc"]},
-  "goal": {"figure": "bench_dense_tile_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/gemv_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_dense_tile_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
