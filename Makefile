@@ -1,0 +1,123 @@
+# gemv_engine build: one target a stage, each database saved under build/gemv_engine
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export BUILD := build/gemv_engine
+export LIB_DIR := $(BUILD)/lib
+
+LOGS := $(BUILD)/logs
+OPENROAD := openroad -no_init -exit
+RTL := $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*.sv; fi)
+
+.PHONY: all synth synth-units floorplan global_place place ci-flow check-floorplan test-floorplan-check test-ci-checks clean FORCE
+all: place
+
+# Each stage reruns when the digest of its inputs changes. The digest file is replaced only then,
+# so make sees content, not dates.
+define digest
+	@mkdir -p $(BUILD) $(LOGS)
+	@cat $(filter-out FORCE,$^) $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Kit Liberty, unpacked for Yosys and ABC
+$(LIB_DIR)/.unpacked:
+	@mkdir -p $(LIB_DIR)
+	for file in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,SLVT,RVT}_{SS,FF}_*; do \
+	  name=$$(basename $$file .gz); \
+	  if [[ $$file == *.gz ]]; then zcat $$file > $(LIB_DIR)/$$name; else cp $$file $(LIB_DIR)/$$name; fi; \
+	done
+	touch $@
+
+# Synthesis
+$(BUILD)/synth.digest: FORCE
+	$(call digest,$(RTL) flow/synth.tcl <(echo $(RTL)))
+
+$(BUILD)/synth.v: $(BUILD)/synth.digest $(LIB_DIR)/.unpacked
+	SYNTH_FILES="$(RTL)" SYNTH_OUT=$@ SYNTH_REPORTS=$(BUILD)/reports \
+	  bash -c 'mkdir -p $$SYNTH_REPORTS && yosys -c flow/synth.tcl' > $(LOGS)/synth.log
+	@grep -E "cells$$|Chip area" $(BUILD)/reports/synth_stat.txt
+
+synth: $(BUILD)/synth.v
+
+# Cells and area of each unit, for the floorplan budget; not part of the build
+UNITS := reset_sync axi_regfile job_control weight_loader act_loader act_store gemv_datapath act_fetch skip_selector weight_banks crossbar lane scaler result_buffer
+synth-units: $(LIB_DIR)/.unpacked
+	@mkdir -p $(BUILD)/reports $(LOGS)
+	SYNTH_FILES="$(RTL)" SYNTH_UNITS="$(UNITS)" SYNTH_REPORTS=$(BUILD)/reports yosys -c flow/synth_units.tcl > $(LOGS)/synth_units.log
+	@cat $(BUILD)/reports/synth_units.txt
+
+# Floorplan: outline, macros, halos, taps, scan flops, pins and the power grid
+$(BUILD)/floorplan.digest: $(BUILD)/synth.digest flow/setup.tcl flow/rc.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl constraints/gemv_engine_func.sdc FORCE
+	$(call digest)
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.digest $(BUILD)/synth.v
+	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/floorplan.log
+
+floorplan: $(BUILD)/floorplan.odb
+
+# Global placement and scan chains
+$(BUILD)/global_place.digest: $(BUILD)/floorplan.digest flow/global_place.tcl flow/scan_stitch.tcl FORCE
+	$(call digest)
+
+$(BUILD)/global_place.odb: $(BUILD)/global_place.digest $(BUILD)/floorplan.odb
+	$(OPENROAD) flow/global_place.tcl > $(LOGS)/global_place.log
+
+global_place: $(BUILD)/global_place.odb
+
+# Repair and legalization
+$(BUILD)/place.digest: $(BUILD)/global_place.digest flow/place.tcl FORCE
+	$(call digest)
+
+$(BUILD)/place.odb: $(BUILD)/place.digest $(BUILD)/global_place.odb
+	$(OPENROAD) flow/place.tcl > $(LOGS)/place.log
+
+# Timing, congestion, utilization and a picture of the placed design
+$(BUILD)/reports/place.summary.txt: $(BUILD)/place.odb flow/report_place.tcl constraints/gemv_engine_func.sdc
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/report_place.tcl > $(LOGS)/report_place.log
+	@cat $@
+
+place: $(BUILD)/place.odb $(BUILD)/reports/place.summary.txt check-floorplan
+
+# CI: synthesis through global placement, held to the constraints, macros, supplies and floorplan targets
+ci-flow: $(BUILD)/global_place.odb
+	MODE=func $(OPENROAD) flow/ci_checks.tcl > $(LOGS)/ci_func.log || { grep "CI FAIL" $(LOGS)/ci_func.log; exit 1; }
+	MODE=shift $(OPENROAD) flow/ci_checks.tcl > $(LOGS)/ci_shift.log || { grep "CI FAIL" $(LOGS)/ci_shift.log; exit 1; }
+	DB=$(BUILD)/global_place.odb FLOORPLAN=$(BUILD)/floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Floorplan and scan targets on the latest database
+check-floorplan: $(BUILD)/place.odb
+	DB=$(BUILD)/place.odb FLOORPLAN=$(BUILD)/floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a turned macro and on a moved pin
+test-floorplan-check: $(BUILD)/global_place.odb
+	@mkdir -p $(BUILD)/tests
+	for case in turned_macro moved_pin; do \
+	  DB=$(BUILD)/global_place.odb BAD=$(BUILD)/tests/$$case.odb $(OPENROAD) tests/cases/$$case.tcl > $(LOGS)/$$case.log || exit 1; \
+	  if DB=$(BUILD)/tests/$$case.odb FLOORPLAN=$(BUILD)/floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_$$case.log 2>&1; then \
+	    echo "check_floorplan passed on $$case"; exit 1; \
+	  fi; \
+	  grep "FLOORPLAN FAIL" $(LOGS)/check_$$case.log; \
+	done
+
+# The CI gates must fail on a name that matches nothing, overlapping macros and an open supply pin
+test-ci-checks: $(BUILD)/global_place.odb
+	@mkdir -p $(BUILD)/tests
+	MODE=func SDC=tests/cases/unmatched_name.sdc $(OPENROAD) flow/ci_checks.tcl > $(LOGS)/ci_unmatched_name.log 2>&1 && exit 1; \
+	  grep "CI FAIL sdc" $(LOGS)/ci_unmatched_name.log
+	for case in overlapping_macro open_supply; do \
+	  DB=$(BUILD)/global_place.odb BAD=$(BUILD)/tests/$$case.odb $(OPENROAD) tests/cases/$$case.tcl > $(LOGS)/$$case.log || exit 1; \
+	  if MODE=func DB=$(BUILD)/tests/$$case.odb $(OPENROAD) flow/ci_checks.tcl > $(LOGS)/ci_$$case.log 2>&1; then \
+	    echo "ci_checks passed on $$case"; exit 1; \
+	  fi; \
+	  grep "CI FAIL" $(LOGS)/ci_$$case.log; \
+	done
+
+# Later stages: cts, route, final, signoff and eco
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,143 @@
+# Floorplan of gemv_engine
+source flow/setup.tcl
+
+read_verilog $build/synth.v
+link_design gemv_engine
+
+set ::scan_free 1
+read_sdc constraints/gemv_engine_func.sdc
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[$db getTech] getDbUnitsPerMicron]
+
+# Outline
+# The core is a 2:3 portrait whose area puts cells and macros at 56% after scan replacement and taps,
+# from the first full synthesis. Width and height are whole sites and rows. The die adds four rows
+# all round for the pins.
+set core_width 170.1
+set core_height 255.15
+set margin 1.08
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+source flow/rc.tcl
+
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# Macros by master, each numbered by the last index in its instance name
+proc macros_of {block master_name} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} continue
+    regexp {.*?(\d+)\D*$} [$inst getName] -> index
+    lappend found [list $index $inst]
+  }
+  return [lsort -integer -index 0 $found]
+}
+
+# Weight banks
+# Even banks form the west column and odd banks the east column, W0 and W1 at the south. All pins sit
+# on the macro's west edge, so the west column is mirrored to face the center.
+set bank [$db findMaster fakeram7_64x256]
+set bank_width [expr {[$bank getWidth] / double($dbu)}]
+set bank_height [expr {[$bank getHeight] / double($dbu)}]
+foreach entry [macros_of $block fakeram7_64x256] {
+  lassign $entry index inst
+  set y [expr {$core_bottom + ($index / 2) * $bank_height}]
+  if {$index % 2 == 0} {
+    place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY
+  } else {
+    place_macro -macro_name [$inst getName] -location [list [expr {$core_right - $bank_width}] $y] -orientation R0
+  }
+}
+set column_top [expr {$core_bottom + 4 * $bank_height}]
+
+# Activation SRAMs
+# Two pairs at the south of the center channel. A0 faces A1 and A2 faces A3 across a pin channel,
+# and A1 and A2 stand back to back.
+set sram [$db findMaster fakeram_256x128]
+set sram_width [expr {[$sram getWidth] / double($dbu)}]
+set sram_height [expr {[$sram getHeight] / double($dbu)}]
+set pin_channel 5.0
+set cluster_width [expr {4 * $sram_width + 2 * $pin_channel}]
+set cluster_left [expr {($core_left + $core_right - $cluster_width) / 2}]
+set sram_left [list \
+  $cluster_left \
+  [expr {$cluster_left + $sram_width + $pin_channel}] \
+  [expr {$cluster_left + 2 * $sram_width + $pin_channel}] \
+  [expr {$cluster_left + 3 * $sram_width + 2 * $pin_channel}]]
+foreach entry [macros_of $block fakeram_256x128] {
+  lassign $entry index inst
+  set orientation [expr {$index % 2 == 0 ? "MY" : "R0"}]
+  place_macro -macro_name [$inst getName] -location [list [lindex $sram_left $index] $core_bottom] -orientation $orientation
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# Rows, halos and taps
+# Cutting rows 2 um around every macro gives the halo on each side that faces cells. Rows left
+# shorter than 10 um, such as those in the pin channels, are dropped.
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 2 -halo_width_y 2 \
+  -row_min_width 10
+
+# Channel mouths
+# The placer packs cells against the north ends of the pin channels, where 270 wires of each pair
+# leave. Soft blockages keep global placement out and still let the legalizer use the sites.
+foreach channel_left [list [expr {$cluster_left + $sram_width}] [expr {$cluster_left + 3 * $sram_width + $pin_channel}]] {
+  create_blockage -region [list [expr {$channel_left - 4}] [expr {$core_bottom + $sram_height}] \
+    [expr {$channel_left + $pin_channel + 4}] [expr {$core_bottom + $sram_height + 12}]] -soft
+}
+
+# ECO room
+# The pause bit adds about 60 gates and 3 flops beside the selector and the register file. Global
+# placement leaves these two squares empty, so free sites remain there after legalization.
+set center [expr {($core_left + $core_right) / 2}]
+create_blockage -region [list [expr {$center - 8}] [expr {$core_bottom + $sram_height + 14}] \
+  [expr {$center + 8}] [expr {$core_bottom + $sram_height + 30}]] -soft
+create_blockage -region [list [expr {$center - 8}] [expr {$core_top - 20}] \
+  [expr {$center + 8}] [expr {$core_top - 4}]] -soft
+
+source flow/scan_replace.tcl
+
+# Pins
+# Streams enter the west edge above the bank column, results leave the east edge above the other
+# column, and the register interface, clocks, resets and scan sit on the north edge.
+proc ports_named {block patterns} {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName]; break }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+set band_bottom [expr {$column_top + 4}]
+set band_top [expr {$core_top - 4}]
+set_io_pin_constraint -region left:$band_bottom-$band_top -pin_names [ports_named $block {w_* a_*}]
+set_io_pin_constraint -region right:$band_bottom-$band_top -pin_names [ports_named $block {r_*}]
+set_io_pin_constraint -region top:* -pin_names [ports_named $block {s_axi_* clk axi_clk rst_n axi_rst_n scan_* test_mode}]
+
+# Buses keep their bit order, in groups small enough for the pin placer's sections
+foreach bus {w_data a_data r_data s_axi_wdata s_axi_rdata} {
+  set bits [ports_named $block [list $bus\[*\]]]
+  for {set first 0} {$first < [llength $bits]} {incr first 64} {
+    set_io_pin_constraint -pin_names [lrange $bits $first [expr {$first + 63}]] -group -order
+  }
+}
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 4 -min_distance 2 -min_distance_in_tracks
+
+source flow/pdn.tcl
+
+write_db $build/floorplan.odb

@@ -1,0 +1,22 @@
+# Electrical repair and legalization after global placement
+source flow/setup.tcl
+read_db $build/global_place.odb
+source flow/rc.tcl
+
+set ::scan_free 1
+read_sdc constraints/gemv_engine_func.sdc
+set_dont_use $dont_use_cells
+
+# Electrical repair, then setup repair with LVT cells alone
+# Setup repair aims 60 ps above zero, the margin that the selector loop must keep for the pause ECO.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 60 -skip_last_gasp
+global_connect
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build/place.odb
+write_verilog $build/place.v
