@@ -117,6 +117,20 @@ test-ci-checks: $(BUILD)/global_place.odb
 
 # Later stages: cts, route, final, signoff and eco
 
+# CI: bench and mutants on the RTL, the flow through global placement, early sign-off on its database
+SIGNOFF_OUT := build/signoff
+
+ci: ci-function ci-flow ci-early test-floorplan-check
+
+ci-function:
+	signoff run signoff/gemv_engine.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_function
+
+ci-early: $(BUILD)/global_place.odb
+	signoff run signoff/gemv_engine.toml --early $(BUILD)/global_place.odb --out $(SIGNOFF_OUT)/ci_early
+
+# Port trace of the RTL against the reference model
+include tests/trace/trace.mk
+
 clean:
 	rm -rf $(BUILD)
 

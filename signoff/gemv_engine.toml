@@ -5,9 +5,9 @@ design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
 [files]
-synth = "build/gemv_engine/1_synth.v"
-odb = "build/gemv_engine/6_final.odb"
-gds = "build/gemv_engine/6_final.gds"
+synth = "build/gemv_engine/synth.v"
+odb = "build/gemv_engine/final.odb"
+gds = "build/gemv_engine/final.gds"
 
 # Modes
 [[mode]]
@@ -17,6 +17,26 @@ sdc = ["constraints/gemv_engine_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/gemv_engine_shift.sdc"]
+
+# Scan ports in func: the chains of each clock take that clock's budget of its interface
+# neighbours (activation stream for clk, AXI4-Lite for axi_clk), since the specification
+# sets none for them.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Every port in shift: a quarter of the 10 ns shift period outside the block
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
 
 # Macros, with plain models in place of the kit's
 [[macro]]
