@@ -412,3 +412,120 @@ an estimate. The project has its own plain simulation models of both, because
 the kit ships none for the 64x256 macro and its 256x128 model ORs a write into
 the old word. A bank is never read and written in the same cycle, because
 streams are refused while a job runs.
+
+Floorplan
+---------
+
+The outline was sized from the first synthesis of the full RTL (run
+``place-1`` in the run table, repeated in ``place-3``): 36,997 cells and
+5,534 µm², which become about 6,190 µm² once the flops are scan flops and the
+taps are in. With the 18,067 µm² of the twelve macros, 56% utilization needs a
+core of 43,320 µm². At a height of 1.5 times the width that is a core of
+170.10 µm by 255.15 µm, inside a die of 172.26 µm by 257.31 µm. The floorplan
+reads 55.9%. The outline is fixed from RTL freeze on.
+
+The macros follow the data flow. W0, W2, W4 and W6 form a column against the
+west edge, mirrored so that their pins face the center, and W1, W3, W5 and W7
+form the matching column against the east edge. W0 and W1 sit at the south. The
+four activation SRAMs stand at the south of the center channel, in the order
+A0, A1, A2, A3 from west to east. A0 and A1 face each other across a 5 µm pin
+channel, as do A2 and A3, and A1 and A2 stand back to back. The fetch logic and
+the selector sit above them, the crossbar and the lanes fill the center
+channel, and the north band holds the stream input registers at the west, the
+register file in the middle, and the scaler and result buffer at the east.
+
+The south band sets the width. Across the core at the height of the
+activation SRAMs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (µm)
+   * - two bank columns
+     - 2 × 33.25 = 66.50
+   * - four activation SRAMs
+     - 4 × 16.72 = 66.88
+   * - two pin channels
+     - 2 × 5.00 = 10.00
+   * - four halos of 2 µm on faces toward cells
+     - 8.00
+   * - left beside the bank faces
+     - 2 × 9.36 = 18.72
+   * - core
+     - 170.10
+
+Packing the bank registers of W0 to W3 beside their read pins at 70% density
+would need 11 µm a side, which this core does not have. We use the review's
+other fix: A1 and A2 stand back to back, and the bank registers spread along
+the inner bank faces above the activation SRAMs.
+
+Pins are placed by edge. The weight and activation streams enter the west edge
+above the west bank column, the result stream leaves the east edge above the
+east column, and the AXI4-Lite port, clocks, resets and scan ports are on the
+north edge. Each bus keeps its bit order.
+
+Cells are kept out of the pin channels and of 2 µm halos around every macro.
+Soft blockages cover the mouths of the two pin channels. Two soft blockages of
+16 µm by 16 µm, one above the selector and one at the north center beside the
+register file, keep free sites for the pause ECO.
+
+Power
+-----
+
+The grid has M1 and M2 rails under the rows and a mesh of 1.6 µm straps on M8
+and M9 at a 20 µm pitch, with the block's supply pins on M9. Thin M7 straps
+(0.544 µm) join the rails to M8, because a rail under an M8 strap of the other
+net has no other way up. Each macro's M4 supply pins are reached by an M5 macro
+grid, joined to M8. Signals are routed on M2 to M7.
+
+The static drop must stay under 3% of the supply on each rail. For this
+analysis each 64x256 macro draws 5 mW and each 256x128 macro 4 mW, so the
+macros alone draw 56 mW.
+
+Timing budget
+-------------
+
+At the slow corner a ``clk`` stage has 909 ps, less 27 ps of setup
+uncertainty and the 5% late derate, so about 835 ps for clock-to-output, logic
+and setup. The port budgets are counted from the mean clock arrival at the
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - outside the block
+     - left inside
+   * - weight stream input to its register
+     - 364 ps
+     - about 520 ps
+   * - activation stream input to its register
+     - 455 ps
+     - about 430 ps
+   * - result stream register to its output
+     - 500 ps
+     - about 380 ps
+   * - AXI4-Lite, in and out (``axi_clk``)
+     - 909 ps
+     - about 860 ps
+   * - SRAM read data to the bank register or word queue
+     -
+     - about 590 ps (218 ps read latency, derated by 10%)
+
+The stream registers therefore sit against their edges. Cells are mapped to LVT
+first, and SLVT is used only where repair needs it, because SLVT may make up at
+most 25% of the cells.
+
+ECO provision
+-------------
+
+The next stepping adds ``CTRL.PAUSE``, which halts the selector at the next
+64-column boundary, and ``STATUS.HALTED``, which reports the halt. This is
+about 60 gates and three flops, and it adds a stall term inside the selector's
+loop. The base therefore keeps at least 60 ps of setup slack on that loop at the
+slow corner (78.6 ps in run ``place-3``), reserves bit 8 of ``CTRL`` and
+``STATUS``, and leaves the free sites named above. The ECO may add or move at
+most 300 cells, keeps the clock tree, the macros and the base flops, hangs its
+new flops on existing clock leaves and scan chains, and is proved equivalent to
+the patched RTL.
