@@ -212,6 +212,7 @@ module gemv_engine_tb;
   // pins after each control point.
   logic        drive_rst_n = 1'b0;
   logic        drive_axi_rst_n = 1'b0;
+  logic        drive_test_mode = 1'b0;
   logic [11:0] drive_s_axi_awaddr = '0;
   logic [31:0] drive_s_axi_wdata = '0;
   logic [3:0]  drive_s_axi_wstrb = '0;
@@ -229,6 +230,7 @@ module gemv_engine_tb;
       #(apply_delay);
       rst_n = drive_rst_n;
       axi_rst_n = drive_axi_rst_n;
+      test_mode = drive_test_mode;
       s_axi_awaddr = drive_s_axi_awaddr;
       s_axi_wdata = drive_s_axi_wdata;
       s_axi_wstrb = drive_s_axi_wstrb;
@@ -1467,8 +1469,68 @@ module gemv_engine_tb;
       run_job(4);
     endtask
 
+    // Wide jobs reach row sums of up to 19 bits: the same power pattern in
+    // columns 0 to 62, then 127 in every later column
+    static function automatic void scaler_wide_vector();
+      for (int element = 0; element < 4096; element++)
+        vector_source[element] = (element < 63) ? 8'(1 << (element % 7)) : 8'd127;
+    endfunction
+
+    static function automatic void scaler_wide_row(input int row, input int row_sum);
+      int remaining = row_sum < 0 ? -row_sum : row_sum;
+      int full_columns = remaining / 127;
+      logic [1:0] code = row_sum < 0 ? 2'b11 : 2'b01;
+      if (full_columns > 4033)
+        full_columns = 4033;
+      for (int column = 0; column < 4096; column++)
+        tile_source[column / 8][16 * row + 2 * (column % 8) +: 2] =
+          (column >= 63 && column < 63 + full_columns) ? code : 2'b00;
+      remaining -= 127 * full_columns;
+      for (int power = 6; power >= 0; power--)
+        for (int column = 0; column < 63; column++)
+          if (column % 7 == power && (1 << power) <= remaining) begin
+            tile_source[column / 8][16 * row + 2 * (column % 8) +: 2] = code;
+            remaining -= 1 << power;
+          end
+      if (remaining != 0)
+        fail($sformatf("testbench fault: row sum %0d cannot be built", row_sum));
+    endfunction
+
+    static function automatic int scaler_wide_base();
+      return 1 + 84 * int'(scaler_table[0]);
+    endfunction
+
+    static task automatic scaler_wide_job(input int index);
+      int base = scaler_wide_base() + 1 + 100 * index;
+      int sums [16];
+      set_cols(64);
+      for (int row = 0; row < 16; row++)
+        scaler_wide_row(row, int'($signed(scaler_table[base + row])));
+      send_weights(0, 512, 511);
+      for (int row = 0; row < lanes; row++)
+        reg_write(ADDR_ROW_SCALE + 12'(4 * row), {16'd0, scaler_table[base + 16 + row][15:0]});
+      for (int slot = 0; slot < 4; slot++)
+        reg_write(ADDR_VEC_SCALE + 12'(4 * slot), {16'd0, scaler_table[base + 32 + slot][15:0]});
+
+      for (int slot = 0; slot < 4; slot++) begin
+        pass_sums(slot, 64, sums);
+        for (int row = 0; row < lanes; row++) begin
+          int row_sum = int'($signed(scaler_table[base + row]));
+          logic [15:0] expected = scaler_table[base + 36 + 16 * slot + row][15:0];
+          logic [15:0] model = bf16_scale(sums[row], reg_row_scale[row], reg_vec_scale[slot]);
+          if (sums[row] != row_sum)
+            fail($sformatf("testbench fault: row %0d sums to %0d, not %0d", row, sums[row], row_sum));
+          if (model !== expected)
+            fail($sformatf("reference gives %h for sum %0d, scales %h and %h; table has %h", model, row_sum,
+                           reg_row_scale[row], reg_vec_scale[slot], expected));
+        end
+      end
+      run_job(4);
+    endtask
+
     static task automatic load_scaler_table();
-      scaler_table[0] = 32'd0;
+      foreach (scaler_table[index])
+        scaler_table[index] = 32'd0;
       $readmemh("tests/cases/scaler_cases.hex", scaler_table);
       if (scaler_table[0] == 0 || scaler_table[0] > 24)
         fail("tests/cases/scaler_cases.hex is missing or unreadable");
@@ -1966,6 +2028,42 @@ module gemv_engine_tb;
         check_reg(ADDR_ROW_SCALE + 12'(4 * row));
     endtask
 
+    // Resets with test_mode high, where each reset follows its pin. scan_en
+    // stays low so that a scan-inserted netlist still captures, and test_mode
+    // changes only while both synchronizers are released. Ready timing after a
+    // test-mode release is not specified, so these releases set no quiet window.
+    static task automatic test_mode_case();
+      load_all(2, 30, 30);
+      run_job(1);
+      reg_write(ADDR_ROW_SCALE + 12'd4, 32'h0000_4321);
+      reg_write(ADDR_COLS, 32'h0000_0007);
+      check_all_registers();
+
+      drive_test_mode = 1'b1;
+      cycles(4);
+      core_reset_begin();
+      cycles(2);
+      drive_rst_n = 1'b1;
+      cycles(6);
+      drive_test_mode = 1'b0;
+      cycles(4);
+      check_all_registers();
+
+      drive_test_mode = 1'b1;
+      cycles(4);
+      axi_reset_begin();
+      cycles(4);
+      drive_axi_rst_n = 1'b1;
+      cycles(8);
+      drive_test_mode = 1'b0;
+      cycles(4);
+      check_all_registers();
+      note("core and AXI reset with test_mode high");
+
+      load_all(2, 30, 30);
+      run_job(2);
+    endtask
+
     static task automatic test_resets();
       ready_mode = READY_HIGH;
       load_all(64, 30, 40);
@@ -1997,6 +2095,8 @@ module gemv_engine_tb;
 
       for (int iteration = 0; iteration < 8; iteration++)
         traffic_case($urandom_range(KIND_STAGGERED));
+
+      test_mode_case();
     endtask
 
     // frames: early and late last, mid-frame register writes, reloads
@@ -2400,6 +2500,17 @@ module gemv_engine_tb;
           reg_write(ADDR_VEC_SCALE + 12'(4 * slot), {16'd0, round == 0 ? 16'h3380 : extreme_scale()});
         run_job(4);
       end
+
+      // wide jobs: large sums whose products lie next to a rounding boundary
+      if (scaler_table[scaler_wide_base()] == 0 || scaler_table[scaler_wide_base()] > 8)
+        fail("tests/cases/scaler_cases.hex has no wide jobs");
+      scaler_wide_vector();
+      for (int slot = 0; slot < 4; slot++) begin
+        set_ctrl(slot, 1);
+        send_vector(0, 256, 255);
+      end
+      for (int index = 0; index < int'(scaler_table[scaler_wide_base()]); index++)
+        scaler_wide_job(index);
     endtask
 
     // backpressure: r_ready low for long stretches and at random

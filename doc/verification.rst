@@ -1,0 +1,279 @@
+Barwon-GEMV verification
+========================
+
+The block is verified at its ports by one self-checking testbench,
+``gemv_engine_tb``, written from *Barwon-GEMV specification* and *Barwon-GEMV
+interface*. The bench drives the streams, the AXI4-Lite port and the resets,
+and it never looks inside ``dut``. It keeps its own image of the weight banks
+and the four vector slots, built from the beats it sees accepted, and shadows
+of every register. When the first result beat of a job arrives, it works out
+every expected beat from those images and from the scales and batch that it
+captured at the ``START`` write, with the BF16 rule of the specification
+(section Scaling) in the package ``gemv_engine_ref``. Status is compared with
+flags that the bench updates from the same events.
+
+``axi_clk`` is made in the bench by toggling it on every rising ``clk`` edge,
+so the two clocks are aligned as the specification requires. Within a
+``clk`` cycle the stream drivers act at 15% of the period, the bench steps at
+30%, their pins are applied at 38%, and the ports are sampled at the falling
+edge, so no sample races a change. A watchdog ends a run after 100,000 ``clk``
+edges.
+
+Alongside the result checks, a port monitor checks these rules in every cycle:
+
+* No stream transfer completes from the second edge of a core reset on, and no
+  stream beat is taken while the register file is in reset.
+* ``w_ready`` and ``a_ready`` stay low up to the release edges given in
+  *Barwon-GEMV interface*, section Resets, and the AXI ready signals up to the
+  fourth ``axi_clk`` edge.
+* A result beat is held, with its data and ``r_last``, until it is taken.
+* No stream beat is taken while a job runs or a start is pending, other than
+  the beats of an open frame.
+* AXI responses come in the cycle after the transfer, are held until taken and
+  are ``OKAY`` or ``SLVERR``. No second request is taken while one waits.
+
+Runs
+----
+
+A run is chosen with ``+test=NAME``. ``+seed=N`` changes the random draw, and
+the sign-off command adds ``+period_ns``. All twelve runs pass on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - plusargs
+     - covers
+     - review findings
+   * - ``+test=workload``
+     - Full tiles against all four vectors, dense and at half zero groups,
+       batch 1 to 4, with scales rewritten while jobs run. Prints
+       ``FIGURE dense_tile_cycles`` and ``FIGURE sparse_tile_cycles`` and
+       fails above 300 and 184.
+     - DR-4
+   * - ``+test=review``
+     - The directed case of each review finding, checked against the bench's
+       reference.
+     - DR-1, DR-2, DR-3, DR-5, DR-6, DR-7, DR-8, DR-10, DR-16 to DR-20
+   * - ``+test=resets``
+     - A reset of each kind 0 to 9 cycles after a ``START`` write is taken, and
+       0 to 7 cycles after a W1C write. Resets at random points of a job, of
+       two open frames and of register traffic, each followed by a status read
+       and a start in the first cycle after it. A core reset and an AXI reset
+       with ``test_mode`` high, after which ``STATUS`` must read zero and
+       every register its reset value.
+     - DR-6, DR-7, DR-8, DR-20
+   * - ``+test=frames``
+     - Early and late last on both streams, then good frames. The first beat
+       clearing a loaded flag. ``COLS`` and ``VECTOR`` written in mid-frame.
+       Reloads with data that clears bits. Random gaps between beats.
+     - DR-5, DR-7, DR-11
+   * - ``+test=axi``
+     - Reset values, every register with random data and response delays, byte
+       strobes, ignored address bits, the reserved ``PAUSE`` bit, every
+       ``SLVERR`` case, a read and a write at one edge, held responses, each
+       ``STATUS`` flag set and cleared, and ``START`` refused while a job runs
+       and while one is pending.
+     - DR-18
+   * - ``+test=scaler``
+     - The scaler table (described below), large sums at extreme scales, and
+       three wide jobs whose products lie next to a rounding boundary.
+     - DR-10
+   * - ``+test=backpressure``
+     - ``r_ready`` low for 300 and 400 cycles, random at 10%, 50% and 90%, and
+       toggling every cycle. Column counts 1 and 2 with batch 4, dense and at
+       half zero groups. A full tile with batch 2 and ``r_ready`` low for 600
+       cycles.
+     - DR-3, DR-16, DR-19
+   * - ``+test=mixed +seed=1`` to ``+seed=4``
+     - 24 random steps each: tiles and vectors of random size and sparsity,
+       scales, jobs with random receivers and stream gaps, and resets of a
+       random kind in mid-job.
+     -
+   * - ``+test=resets +seed=2``
+     - As ``+test=resets``, with another draw of delays and reset kinds.
+     - DR-6, DR-7, DR-8, DR-20
+
+Every run reads ``INFO`` and checks the unused result fields for the ``LANES``
+it finds (DR-15), which is 16 in this revision.
+
+In the latest sign-off run the twelve runs took 0.55 s of simulation
+together, against the limit of 40 s.
+
+Scaler cases
+~~~~~~~~~~~~
+
+The scaler table is written by ``gen_scaler_cases.py`` in ``tests/cases``,
+which works out every expected result with exact fractions. The bench checks
+its own reference against the table before it runs each job, so an error in
+either one shows up as a testbench fault.
+
+The eight small jobs use one column block and sums of up to 1,143. They hold
+the flush boundary (sum 511 with scales ``0x0080`` and ``0x3B00``), signed
+zeros, subnormal, infinite and NaN scales, overflow, and rounding ties.
+
+The three wide jobs use the full tile and sums of 2^14 to 513,334. With sums
+that large the low bits of every partial product in the scaler's 21 × 16
+significand multiplier are in use. A fault in those bits moves the 37-bit
+product by far less than one result ulp, so random data almost never shows
+it. The generator therefore picks sums and
+mantissas whose exact product lies within 2^13 of a rounding boundary, and it
+picks them greedily so that as many carries of the multiplier's carry-save
+tree as possible would change the rounded result if they were lost or added.
+The chosen cases reach 2,260 such carry terms. For example, row 14 of the first
+wide job against vector slot 2 is expected as ``0xC434``, and the multiplier
+with its level 1 carry at bit 10 lost gives ``0xC433``.
+
+Reference model and port trace
+------------------------------
+
+The reference model (``gemv_model.py``) is a cycle-level model of the ports,
+written from the same documents as the bench. ``workload.py`` turns a seeded
+sustained workload (full and short tiles, sparse vectors, back-pressure,
+register traffic and core resets) into a per-cycle stimulus and the model's
+port trace. ``make trace`` replays the stimulus on the RTL and compares the two
+traces at every port in every cycle, with data outputs compared while their
+valid is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TRACE_SEED``
+     - cycles
+     - jobs checked
+     - jobs aborted by a reset
+     - result
+   * - 1
+     - 11,965
+     - 11
+     - 2
+     - no difference on 14 ports
+   * - 2
+     - 11,873
+     - 11
+     - 2
+     - no difference on 14 ports
+   * - 3
+     - 11,923
+     - 11
+     - 2
+     - no difference on 14 ports
+
+The trace holds the cycle-exact timing of the block. The bench checks values,
+order and the earliest-edge rules, but it does not check the exact cycle of
+each result beat.
+
+Coverage and mutants
+--------------------
+
+The figures below come from ``signoff run signoff/gemv_engine.toml --only
+bench,mutants,coverage``. The first column is the run on the bench as it was
+first committed, and the second the run after the checks described under
+Survivors were added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first bench
+     - current bench
+   * - lines
+     - 100% (633 of 633)
+     - 100% (633 of 633)
+   * - branches
+     - 99.65% (287 of 288)
+     - 100% (288 of 288)
+   * - mutants over all modules
+     - 27 of 30
+     - 29 of 30
+   * - mutants in control logic
+     - 18 of 20
+     - 19 of 20
+   * - simulation time of the twelve runs
+     - 0.62 s
+     - 0.55 s
+
+The branch that was missing is the ``test_mode`` arm of ``reset_sync``. In
+both runs four control mutants were proved to change no output, and three
+mutants (11, 18 and 108) were set aside by the command's rule because they
+only touch a RAM's idle pins or unused reads.
+
+Survivors
+---------
+
+Five mutants survived the first bench. Each was applied by hand to a copy of
+the RTL and run on all twelve runs, before and after the new checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 15 45
+
+   * - mutant
+     - change
+     - verdict
+     - reason and check
+   * - 1
+     - ``carry_save_multiply``, line 53: bit 10 of ``x & z`` stuck at 0, in the
+       level 1 adder 1 of ``scaler.significands``
+     - caught by ``+test=scaler``
+     - The lost carry moves the product by 2^11. The wide jobs hold three
+       products within that distance of a rounding boundary. First error:
+       ``row 14 expected c434 seen c433``.
+   * - 23
+     - ``carry_save_multiply``, line 53: bit 18 of ``x & y`` stuck at 0, in the
+       level 5 adder 0 of ``scaler.significands``
+     - caught by ``+test=scaler``
+     - As for mutant 1, with a change of 2^19 that five wide cases expose.
+       First error: ``row 14 expected c434 seen c433``.
+   * - 110
+     - ``reset_sync``, line 19: ``reset_n`` stuck at 1 in ``!reset_n``, so the
+       core reset never asserts while ``test_mode`` is high
+     - caught by ``+test=resets`` and ``+test=resets +seed=2``
+     - The new ``test_mode`` case pulses ``rst_n`` for 2 cycles with
+       ``test_mode`` high, then expects ``STATUS`` to read zero. First error:
+       ``register 004 reads 000000f6, expected 00000000``.
+   * - 3
+     - ``weight_loader``, line 95: ``!weight_write`` stuck at 1 in ``idle``
+     - not visible at any port
+     - ``beat`` and ``weight_write`` are registered at the same edge from
+       ``w_valid && w_ready``, ``weight_write`` with the further term
+       ``!drop_next``, and the same reset clears both. So ``weight_write`` is
+       never 1 while ``beat`` is 0, and ``idle``, which already has ``!beat``,
+       is the same in every reachable state. The start is never taken earlier.
+       All twelve runs pass with the mutant, as expected.
+   * - 105
+     - ``crossbar``, line 37: ``group_valid[1]`` stuck at 1 as the load enable
+       of ``slot_group[1]``
+     - not visible at any port
+     - The register's only reader is ``slot_activation[1]``, which is
+       ``slot_group[1]`` masked by ``slot_valid[1]``. ``slot_valid[1]`` is
+       ``group_valid[1]`` one cycle late and resets to 0, so whenever the mask
+       is 1 the register holds the same group in both versions, and when it
+       is 0 the output is zero in both. Only the register's activity changes.
+       All twelve runs pass with the mutant.
+
+After the new checks the sign-off run drew the same mutants, and only 3 and
+105 survive.
+
+Known weaknesses and unchecked cases
+------------------------------------
+
+* A reset that meets the start handshake may run the job once or not at all
+  (*Barwon-GEMV interface*, section Resets). The bench accepts both and fails only
+  a job that runs in part or twice, so it cannot tell a block that always drops
+  such a start from one that never does.
+* The rule for a ``STATUS`` flag that the core sets near the edge at which a
+  W1C write clears it (*Barwon-GEMV interface*, section Requests that meet) is
+  not tested at the exact edge. The W1C tests clear flags that are already stable.
+* With ``test_mode`` high the bench checks only that each reset acts. The
+  documents give no release timing in that mode, so ready timing after such a
+  release is not checked. ``scan_en`` stays low in every run, because raising
+  it would shift the chains of a scan-inserted netlist. Scan shift is left to
+  the scan shift simulation.
+* The wide scaler jobs reach 2,260 carry terms of the significand multiplier.
+  Terms that they do not reach, and the carries of the 8 × 8 mantissa
+  multiplier, are not targeted, so a fault there may still pass.
+* Only ``LANES`` of 16 is simulated.
+* Exact cycle timing at the ports is checked by the port trace on three
+  seeds, not by the bench.
+* The gate-level runs of the bench were not repeated after these changes.
