@@ -11,7 +11,7 @@ LOGS := $(BUILD)/logs
 OPENROAD := openroad -no_init -exit
 RTL := $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*.sv; fi)
 
-.PHONY: all synth synth-units floorplan global_place place ci-flow check-floorplan test-floorplan-check test-ci-checks clean FORCE
+.PHONY: all synth synth-units floorplan global_place place cts global_route route final ci-flow check-floorplan test-floorplan-check test-ci-checks clean FORCE
 all: place
 
 # Each stage reruns when the digest of its inputs changes. The digest file is replaced only then,
@@ -115,21 +115,66 @@ test-ci-checks: $(BUILD)/global_place.odb
 	  grep "CI FAIL" $(LOGS)/ci_$$case.log; \
 	done
 
-# Later stages: cts, route, final, signoff and eco
+# Clock trees and repair against them
+$(BUILD)/cts.digest: $(BUILD)/place.digest flow/cts.tcl FORCE
+	$(call digest)
+
+$(BUILD)/cts.odb: $(BUILD)/cts.digest $(BUILD)/place.odb
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log
+
+cts: $(BUILD)/cts.odb
+
+# Global routing and repair on its parasitics
+$(BUILD)/global_route.digest: $(BUILD)/cts.digest flow/global_route.tcl FORCE
+	$(call digest)
+
+$(BUILD)/global_route.odb: $(BUILD)/global_route.digest $(BUILD)/cts.odb
+	$(OPENROAD) flow/global_route.tcl > $(LOGS)/global_route.log
+
+global_route: $(BUILD)/global_route.odb
+
+# Detailed routing
+$(BUILD)/route.digest: $(BUILD)/global_route.digest flow/detail_route.tcl FORCE
+	$(call digest)
+
+$(BUILD)/route.odb: $(BUILD)/route.digest $(BUILD)/global_route.odb
+	$(OPENROAD) flow/detail_route.tcl > $(LOGS)/detail_route.log
+
+route: $(BUILD)/route.odb
+
+# Filler, the final database, DEF and GDS
+$(BUILD)/final.digest: $(BUILD)/route.digest flow/final.tcl flow/stream_gds.py FORCE
+	$(call digest)
+
+$(BUILD)/final.odb: $(BUILD)/final.digest $(BUILD)/route.odb
+	$(OPENROAD) flow/final.tcl > $(LOGS)/final.log
+
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	$(PYTHON_EXE) flow/stream_gds.py gemv_engine $(BUILD)/final.def $@ > $(LOGS)/stream_gds.log
+
+# Timing on extracted wires, clock figures, cells and a picture
+$(BUILD)/reports/final.summary.txt: $(BUILD)/final.odb flow/report_final.tcl constraints/gemv_engine_func.sdc
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/report_final.tcl > $(LOGS)/report_final.log
+	@cat $@
+
+final: $(BUILD)/final.gds $(BUILD)/reports/final.summary.txt
 
 # CI: bench and mutants on the RTL, the flow through global placement, early sign-off on its database
 SIGNOFF_OUT := build/signoff
 
-ci: ci-function ci-flow ci-early test-floorplan-check
+ci: ci-function ci-flow ci-early test-floorplan-check latency reset-x-rtl
 
 ci-function:
-	signoff run signoff/gemv_engine.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_function
+	signoff run signoff/gemv_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
 
 ci-early: $(BUILD)/global_place.odb
 	signoff run signoff/gemv_engine.toml --early $(BUILD)/global_place.odb --out $(SIGNOFF_OUT)/ci_early
 
 # Port trace of the RTL against the reference model
 include tests/trace/trace.mk
+
+# The project's own checks
+include scripts/checks.mk
 
 clean:
 	rm -rf $(BUILD)

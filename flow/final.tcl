@@ -1,0 +1,21 @@
+# Filler, supplies and the final database and DEF
+source flow/setup.tcl
+read_db $build/route.odb
+source flow/rc.tcl
+
+# Filler in every row. The one-site filler closes every gap, so no row is left open.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+set block [ord::get_db_block]
+set open_sites 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} { incr open_sites }
+}
+if {$open_sites} { error "final: $open_sites instances are not placed" }
+
+# The database and DEF are written before any extraction, which would drop the router's patches
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v

@@ -1,0 +1,43 @@
+# Global routing, then repair against the routed wire estimates
+source flow/setup.tcl
+read_db $build/cts.odb
+source flow/rc.tcl
+set_wire_rc -clock -layer M5
+
+set ::scan_free 1
+set ::clock_tree_built 1
+read_sdc constraints/gemv_engine_func.sdc
+set_dont_use $dont_use_cells
+set stem $build/reports/global_route
+file mkdir [file dirname $stem]
+
+# Layer capacity
+# M2 carries most pin access and the rails, so it keeps half its tracks for the detailed router.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3-M7 0.25
+
+global_route -congestion_iterations 30 -verbose -congestion_report_file $stem.congestion.rpt
+
+# Repair on global-route parasitics
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -format full_clock_expanded -digits 1 > $stem.paths_before.txt
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 20 -skip_last_gasp
+repair_timing -hold -hold_margin 15
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $stem.congestion_repaired.rpt
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+check_placement -verbose
+
+write_db $build/global_route.odb

@@ -1,0 +1,139 @@
+# The project's own checks, beside sign-off
+
+BUILD ?= build/gemv_engine
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+CHECKS := build/checks
+CHECK_RUN := scripts/run_check.sh
+CHECK_OPENROAD := openroad -no_init -exit -threads 3
+CHECK_IVERILOG := iverilog -g2012 -I scripts
+CHECK_MACROS := sim/fakeram7_64x256.v sim/fakeram_256x128.v
+CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') $(CHECK_MACROS)
+
+# Inputs. The checks never build them: a missing one fails its check.
+SCAN_NETLIST ?= $(BUILD)/final.v
+X_NETLISTS ?= $(BUILD)/synth.v $(BUILD)/final.v
+VT_DB ?= $(BUILD)/final.odb
+CLOCK_DBS ?= $(BUILD)/cts.odb $(BUILD)/final.odb
+
+# Good inputs that the bad cases are made from. All but the clock tree case exist once the
+# flow has reached global placement.
+SCAN_BAD_BASE ?= $(CHECKS)/netlists/global_place.v
+VT_BAD_BASE ?= $(BUILD)/global_place.odb
+IDEAL_CLOCK_DB ?= $(BUILD)/global_place.odb
+CLOCK_BAD_BASE ?= $(BUILD)/cts.odb
+
+.PHONY: own-checks latency reset-x scan-shift vt-share clock-trees clock-trees-ff
+.PHONY: test-own-checks test-latency-check test-x-check test-scan-check test-vt-check test-clock-check
+
+own-checks: latency reset-x scan-shift vt-share clock-trees
+
+# Icarus bench: compile, then run against its verdict line
+#   $(call icarus_check,pass|fail,TAG,FOLDER,TOP,SOURCES,SECONDS)
+define icarus_check
+	@mkdir -p $(CHECKS)/$(3)
+	$(CHECK_IVERILOG) -o $(CHECKS)/$(3)/sim.vvp -s $(4) $(5) > $(CHECKS)/$(3)/compile.log 2>&1 \
+	  || { grep -v "sorry: constant selects" $(CHECKS)/$(3)/compile.log | tail -20; echo "$(2) FAIL the bench does not compile"; exit 1; }
+	$(CHECK_RUN) $(1) $(2) $(CHECKS)/$(3)/sim.log $(6) vvp -n $(CHECKS)/$(3)/sim.vvp
+endef
+
+# Four-state cell models, from the kit's Liberty
+$(CHECKS)/cells.v: scripts/sim_cells.py
+	@mkdir -p $(CHECKS)
+	python3 scripts/sim_cells.py $@
+
+# Netlist of a database that the flow wrote none for, such as cts.odb
+netlist-%:
+	@test -f $(BUILD)/$*.odb || { echo "no database $(BUILD)/$*.odb"; exit 1; }
+	@mkdir -p $(CHECKS)/netlists
+	DB=$(BUILD)/$*.odb OUT=$(CHECKS)/netlists/$*.v $(CHECK_OPENROAD) scripts/write_netlist.tcl > $(CHECKS)/netlists/$*.log 2>&1 \
+	  || { tail -5 $(CHECKS)/netlists/$*.log; exit 1; }
+
+# Selection to accumulator update, inside the RTL
+latency:
+	$(call icarus_check,pass,LATENCY,latency,latency_tb,scripts/latency_tb.sv $(CHECK_RTL),120)
+
+# No unknown control output after reset, on the RTL and each netlist
+X_NETLIST_CHECKS := $(addprefix reset-x-,$(basename $(notdir $(X_NETLISTS))))
+
+reset-x: reset-x-rtl $(X_NETLIST_CHECKS)
+
+reset-x-rtl:
+	$(call icarus_check,pass,XCHECK,reset_x/rtl,reset_x_tb,scripts/reset_x_tb.sv $(CHECK_RTL),120)
+
+reset-x-%: $(CHECKS)/cells.v
+	@test -f $(filter %/$*.v,$(X_NETLISTS)) || { echo "XCHECK FAIL no netlist $(filter %/$*.v,$(X_NETLISTS))"; exit 1; }
+	$(call icarus_check,pass,XCHECK,reset_x/$*,reset_x_tb,scripts/reset_x_tb.sv $(filter %/$*.v,$(X_NETLISTS)) $(CHECKS)/cells.v $(CHECK_MACROS),600)
+
+# Scan chains, found in the netlist and shifted through
+scan-shift: $(CHECKS)/cells.v
+	$(CHECK_RUN) pass SCAN $(CHECKS)/scan/scan.log 1200 \
+	  python3 scripts/check_scan_chains.py $(SCAN_NETLIST) --cells $(CHECKS)/cells.v --work $(CHECKS)/scan
+
+# SLVT share
+vt-share:
+	$(CHECK_RUN) pass VT $(CHECKS)/vt/vt.log 300 env DB=$(VT_DB) $(CHECK_OPENROAD) scripts/check_vt_share.tcl
+
+# Clock trees: judged at SS, and reported at FF
+clock-trees: $(addprefix clock-tree-ss-,$(basename $(notdir $(CLOCK_DBS))))
+
+clock-trees-ff: $(addprefix clock-tree-ff-,$(basename $(notdir $(CLOCK_DBS))))
+
+#   $(call clock_check,CORNER,DATABASE)
+define clock_check
+	$(CHECK_RUN) pass CLOCKS $(CHECKS)/clocks/$(2)_$(1).log 900 \
+	  env DB=$(filter %/$(2).odb,$(CLOCK_DBS)) CORNER=$(1) $(CHECK_OPENROAD) scripts/check_clock_trees.tcl
+endef
+
+clock-tree-ss-%:
+	$(call clock_check,SS,$*)
+
+clock-tree-ff-%:
+	$(call clock_check,FF,$*)
+
+# Every check above must fail on a bad input, and for the reason the case was made for
+#   $(call expect_text,TEXT,LOG)
+define expect_text
+	@grep -q "$(1)" $(2) || { echo "check: $(2) does not give the expected reason \"$(1)\""; exit 1; }
+endef
+
+test-own-checks: test-latency-check test-x-check test-scan-check test-vt-check test-clock-check
+
+test-latency-check:
+	python3 tests/cases/make_bad_rtl.py slow_lanes $(CHECKS)/cases
+	$(call icarus_check,fail,LATENCY,cases/slow_lanes,latency_tb,scripts/latency_tb.sv -c $(CHECKS)/cases/slow_lanes.f,120)
+
+test-x-check:
+	python3 tests/cases/make_bad_rtl.py unreset_r_last $(CHECKS)/cases
+	$(call icarus_check,fail,XCHECK,cases/unreset_r_last,reset_x_tb,scripts/reset_x_tb.sv -c $(CHECKS)/cases/unreset_r_last.f,120)
+	$(call expect_text,r_last=x,$(CHECKS)/cases/unreset_r_last/sim.log)
+
+test-scan-check: $(CHECKS)/cells.v $(if $(filter $(CHECKS)/netlists/%,$(SCAN_BAD_BASE)),netlist-$(basename $(notdir $(SCAN_BAD_BASE))))
+	python3 tests/cases/make_bad_scan.py $(SCAN_BAD_BASE) $(CHECKS)/cases
+	$(CHECK_RUN) fail SCAN $(CHECKS)/cases/crossed_chains.log 1200 \
+	  python3 scripts/check_scan_chains.py $(CHECKS)/cases/crossed_chains.v --cells $(CHECKS)/cells.v --work $(CHECKS)/cases/crossed_chains
+	$(call expect_text,chain 5 must hold clk flops only,$(CHECKS)/cases/crossed_chains.log)
+	$(CHECK_RUN) fail SCAN $(CHECKS)/cases/gate_enable_low.log 1200 \
+	  python3 scripts/check_scan_chains.py $(CHECKS)/cases/gate_enable_low.v --cells $(CHECKS)/cells.v --work $(CHECKS)/cases/gate_enable_low
+	$(call expect_text,did not shift their pattern through,$(CHECKS)/cases/gate_enable_low.log)
+
+test-vt-check:
+	@mkdir -p $(CHECKS)/cases
+	DB=$(VT_BAD_BASE) BAD=$(CHECKS)/cases/slvt_heavy.odb $(CHECK_OPENROAD) tests/cases/slvt_heavy.tcl > $(CHECKS)/cases/slvt_heavy_make.log 2>&1 \
+	  || { tail -5 $(CHECKS)/cases/slvt_heavy_make.log; exit 1; }
+	$(CHECK_RUN) fail VT $(CHECKS)/cases/slvt_heavy.log 300 env DB=$(CHECKS)/cases/slvt_heavy.odb $(CHECK_OPENROAD) scripts/check_vt_share.tcl
+
+test-clock-check:
+	@mkdir -p $(CHECKS)/cases
+	$(CHECK_RUN) fail CLOCKS $(CHECKS)/cases/no_database.log 60 \
+	  env DB=$(CHECKS)/cases/no_such.odb CORNER=SS $(CHECK_OPENROAD) scripts/check_clock_trees.tcl
+	$(call expect_text,no clock tree database,$(CHECKS)/cases/no_database.log)
+	$(CHECK_RUN) fail CLOCKS $(CHECKS)/cases/ideal_clocks.log 300 \
+	  env DB=$(IDEAL_CLOCK_DB) CORNER=SS $(CHECK_OPENROAD) scripts/check_clock_trees.tcl
+	$(call expect_text,no clock tree in,$(CHECKS)/cases/ideal_clocks.log)
+	DB=$(CLOCK_BAD_BASE) BAD=$(CHECKS)/cases/late_axi_tree.odb $(CHECK_OPENROAD) tests/cases/late_axi_tree.tcl > $(CHECKS)/cases/late_axi_tree_make.log 2>&1 \
+	  || { tail -5 $(CHECKS)/cases/late_axi_tree_make.log; exit 1; }
+	$(CHECK_RUN) fail CLOCKS $(CHECKS)/cases/late_axi_tree.log 900 \
+	  env DB=$(CHECKS)/cases/late_axi_tree.odb CORNER=SS $(CHECK_OPENROAD) scripts/check_clock_trees.tcl
+	$(call expect_text,differ by,$(CHECKS)/cases/late_axi_tree.log)
