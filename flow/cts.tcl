@@ -75,7 +75,7 @@ proc ungated_buffers {root_name} {
 # Each SRAM gets its own buffer beside its clock pin, fed from the ungated tree at the point whose
 # arrival is about 100 ps ahead of the flops, with a penalty of 0.1 ps a micron for the distance.
 # The SRAM is then clocked about 70 ps ahead of the flops at SS (about 40 ps at FF), which covers
-# most of its 50 ps hold time and spares the hold buffers on its 4,700 input pins.
+# most of its 50 ps hold time and spares the hold buffers on its inputs.
 set register_mean [mean_clock_arrival clk slow]
 set target [expr {$register_mean - 100}]
 set candidates {}
@@ -167,11 +167,11 @@ file mkdir [file dirname $stem]
 report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded -digits 1 > $stem.hold_before.txt
 set kinds [dict create sram 0 scan_input 0 data 0]
 foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 20000 -endpoint_path_count 1] {
-  set iterm [$block findITerm [get_full_name [get_property $path endpoint]]]
-  if {$iterm eq "NULL"} { dict incr kinds data; continue }
-  if {[[[$iterm getInst] getMaster] isBlock]} {
+  set pin [get_property $path endpoint]
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match fakeram* $cell]} {
     dict incr kinds sram
-  } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+  } elseif {[get_property $pin lib_pin_name] eq "SI"} {
     dict incr kinds scan_input
   } else {
     dict incr kinds data
