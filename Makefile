@@ -11,7 +11,7 @@ LOGS := $(BUILD)/logs
 OPENROAD := openroad -no_init -exit
 RTL := $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*.sv; fi)
 
-.PHONY: all synth synth-units floorplan global_place place cts global_route route final ci-flow check-floorplan test-floorplan-check test-ci-checks clean FORCE
+.PHONY: all synth synth-units floorplan global_place place cts global_route route final signoff ci ci-function ci-early ci-flow check-floorplan test-floorplan-check test-ci-checks clean FORCE
 all: place
 
 # Each stage reruns when the digest of its inputs changes. The digest file is replaced only then,
@@ -161,6 +161,13 @@ final: $(BUILD)/final.gds $(BUILD)/reports/final.summary.txt
 
 # CI: bench and mutants on the RTL, the flow through global placement, early sign-off on its database
 SIGNOFF_OUT := build/signoff
+
+# Full sign-off: every stage to GDS, the command, then the project's own checks
+signoff: final
+	status=0; \
+	signoff run signoff/gemv_engine.toml -j 8 --out $(SIGNOFF_OUT)/gemv_engine || status=1; \
+	$(MAKE) own-checks trace || status=1; \
+	exit $$status
 
 ci: ci-function ci-flow ci-early test-floorplan-check latency reset-x-rtl
 

@@ -88,8 +88,8 @@ and the bench run (``+test=NAME``) or flow run that covers it.
      - serious
      - The core width is set from the band's budget, given in the floorplan
        section of the specification.
-     - floorplan and global placement run: macros legal, halos kept, no
-       global-route overflow in the band
+     - runs ``place-3`` and ``grt-1``: macros legal, halos kept, no
+       global-route overflow in the band; detailed routing not finished
    * - DR-10
      - The scaler rules contradicted each other for a zero sum with an
        infinite scale, and did not say whether the flush is judged before or

@@ -11,24 +11,33 @@ scales. The block is placed flat as `gemv_engine`, with its 12 macros.
 
 <img src="runs/gemv_engine_placed.png" alt="placed gemv_engine" width="240">
 
-The design is **not signed off**. It is placed on its floorplan, and the
-routed run and the full sign-off are still open (see *Status* below).
+The design is **not signed off**. It is placed on its floorplan with both
+clock trees built and globally routed. Detailed routing, the GDS and the full
+sign-off run are still open (see *Status* below).
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.1 GHz (0.909 ns) at SS | WNS +44.4 ps after placement, ideal clocks | `place-3`, 4b58264 |
+| core clock, setup at SS | 1.1 GHz (0.909 ns) | WNS -122.9 ps, TNS -608.9 ps on 13 endpoints (global-route parasitics) | `grt-1`, f5029f4 |
+| the same, before routing | | WNS +30.4 ps with the trees built, placement estimates | `cts-3`, f5029f4 |
+| hold at SS and FF | no violation | +30.7 ps at SS, +14.7 ps at FF (global-route parasitics) | `grt-1`, f5029f4 |
 | selector loop slack for the ECO | at least 60 ps | 78.6 ps after placement | `place-3`, 4b58264 |
 | dense tile, one vector | at most 300 cycles | 288 cycles | bench `+test=workload`, 31e5f5e |
 | tile with half its groups zero | at most 184 cycles | 172 cycles | bench `+test=workload`, 31e5f5e |
-| cells | about 48,000 | 44,903 after placement (16 lanes) | `place-3`, 4b58264 |
-| utilization at the floorplan | 56% | 55.9% | `place-3`, 4b58264 |
-| outline | about 2:3, portrait | core 170.10 × 255.15 µm | `place-3`, 4b58264 |
-| SLVT share | at most 25% of cells | 0% after placement | `place-3`, 4b58264 |
-| global-route overflow | none | 0 | `place-3`, 4b58264 |
-| hold at SS and FF | no violation | not yet judged (ideal clocks) | |
+| selection to accumulator update | at most 8 cycles | 6 cycles | `make latency`, f5029f4 |
+| cells | about 48,000 | 44,903 after placement, 55,990 with trees and hold buffers (16 lanes) | `place-3`, `grt-1` |
+| utilization at the floorplan | 56% | 55.9% (59.5% after global routing) | `place-3`, `grt-1` |
+| outline | about 2:3, portrait | core 170.10 × 255.15 µm, die 172.26 × 257.31 µm | `place-3`, 4b58264 |
+| SLVT share | at most 25% of cells | 0.20% | `grt-1`, f5029f4 |
+| tree insertion, clk against axi_clk | within 30 ps at SS | 383.4 and 386.4 ps mean | `grt-1`, f5029f4 |
+| clock-pin slew | at most 60 ps at TT | not measured at TT; 227 ps at SS at the clk root | `grt-1`, f5029f4 |
+| global-route overflow | none | 0 | `grt-1`, f5029f4 |
 | static IR drop | at most 3% per rail | not yet run | |
+
+The setup misses are the paths from the activation SRAMs' read data, whose
+pins lie at the bottom of the macros, to the selector's zero flags. The run
+records in `runs/` give the cause and the planned fix.
 
 ## Layout of the repository
 
@@ -73,6 +82,9 @@ the content of its inputs changes.
 
 ## Status
 
-Open items are listed in `signoff/pending`. Clock trees, routing, GDS and the
-full sign-off run are not done yet, so no timing with propagated clocks, hold,
-power, IR drop, DRC or LVS figure exists.
+Open items, each with its figure, are listed in `signoff/pending`, and the run
+table is `runs/runs.csv`. The flow has stages up to GDS (`make final`) and
+`make signoff` runs the sign-off command and the project's own checks, but
+neither has run to the end yet: the first detailed route converged to nine
+router markers and was stopped without a database. No routed timing, power, IR
+drop, DRC or LVS figure exists yet. RTL freeze has not been declared.
