@@ -426,10 +426,15 @@ reads 55.9%. The outline is fixed from RTL freeze on.
 
 The macros follow the data flow. W0, W2, W4 and W6 form a column against the
 west edge, mirrored so that their pins face the center, and W1, W3, W5 and W7
-form the matching column against the east edge. W0 and W1 sit at the south. The
-four activation SRAMs stand at the south of the center channel, in the order
+form the matching column against the east edge. W0 and W1 sit at the south.
+Stacked banks are 2.16 µm apart (eight rows and 45 M4 tracks), because each
+bank's lowest read pin lies 24 nm above its bottom edge, and a wire on it would
+otherwise be too close to the bank below. The four activation SRAMs stand at the south of the center channel, in the order
 A0, A1, A2, A3 from west to east. A0 and A1 face each other across a 5 µm pin
-channel, as do A2 and A3, and A1 and A2 stand back to back. The fetch logic and
+channel, as do A2 and A3, and A1 and A2 stand back to back. All four are also
+flipped upside down (A0 and A2 in R180, A1 and A3 in MX), because their read
+data pins lie at the bottom of the pin edge in R0 and must leave at the top,
+next to the selector. The fetch logic and
 the selector sit above them, the crossbar and the lanes fill the center
 channel, and the north band holds the stream input registers at the west, the
 register file in the middle, and the scaler and result buffer at the east.

@@ -86,16 +86,21 @@ foreach buffer [ungated_buffers clk] {
 }
 puts "cts: [llength $candidates] buffers on the ungated clk tree, register mean [format %.1f $register_mean] ps"
 
+proc tree_net_for {candidates x y target} {
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate arrival cx cy net
+    set cost [expr {abs($arrival - $target) + 0.1 * (abs($cx - $x) + abs($cy - $y)) / double($::dbu)}]
+    if {$best eq "" || $cost < $best_cost} { set best $net; set best_cost $cost }
+  }
+  return $best
+}
+
 set sram_buffers {}
 foreach pin $sram_clock_pins {
   set macro [$pin getInst]
   lassign [$pin getAvgXY] - x y
-  set best ""
-  foreach candidate $candidates {
-    lassign $candidate arrival cx cy net
-    set cost [expr {abs($arrival - $target) + 0.1 * (abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
-    if {$best eq "" || $cost < $best_cost} { set best $net; set best_cost $cost }
-  }
+  set best [tree_net_for $candidates $x $y $target]
   # Banks have rows beside their pin face. The activation SRAMs' pins face a channel without rows,
   # so their buffer goes just north of the macro. Legalization moves it onto a site.
   set box [$macro getBBox]
@@ -115,7 +120,22 @@ foreach pin $sram_clock_pins {
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  lappend sram_buffers $name
+  lappend sram_buffers $buffer
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# Late SRAMs
+# A flipped activation SRAM has its clock pin at the south end of its channel, so its buffer drives
+# about 85 um of wire down the channel. Every SRAM that comes out later than 20 ps ahead of the
+# registers is hung again on a net earlier by its miss against the 70 ps aim.
+foreach pin $sram_clock_pins buffer $sram_buffers {
+  set miss [expr {[clock_arrival_at [[$pin getInst] getName]/clk clk] - ($register_mean - 70)}]
+  if {$miss < 50} continue
+  lassign [$pin getAvgXY] - x y
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [tree_net_for $candidates $x $y [expr {$target - $miss}]]
 }
 estimate_parasitics -placement
 sta::worst_slack_cmd max
@@ -125,6 +145,22 @@ foreach pin $sram_clock_pins {
   puts [format "cts: %s at %.1f ps, %.1f ps from the register mean" $name $arrival [expr {$arrival - $register_mean}]]
   if {$arrival < $register_mean - 150 || $arrival > $register_mean + 20} { error "cts: $name is clocked too far from the registers" }
 }
+
+# Port buffers
+# The clk port is driven by a BUFx2 outside the block. Left to itself it carries the root buffers and
+# their wire, which gave 227 ps of slew at SS. A BUFx12f beside each clock port now drives the tree,
+# so the port sees one pin. axi_clk gets the same cell to keep the trees matched. They go in after the
+# trees, because the tree builder skips a clock net that already has a buffer (CTS-0105).
+foreach port {clk axi_clk} {
+  set bterm [$block findBTerm $port]
+  lassign [$bterm getFirstPinLocation] - px py
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name ${port}_port_buffer \
+    -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu) - 4}]]
+  set port_pins [[$bterm getNet] getITerms]
+  [[[[lindex $port_pins 0] getInst] findITerm Y] getNet] setSigType CLOCK
+  puts "cts: $port port drives [llength $port_pins] pin"
+}
+estimate_parasitics -placement
 
 # Tree matching
 # The axi_clk tree is smaller, so it is shorter. Buffers on the root of the shorter tree bring the
@@ -179,8 +215,9 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2
 }
 puts "cts: hold misses before repair: $kinds"
 
-# Hold at both corners. The margin covers the step from estimated to extracted wires.
-repair_timing -hold -hold_margin 15
+# Hold at both corners. The SDC already holds 8 ps of uncertainty, so 5 ps more covers the step from
+# estimated to extracted wires. The 15 ps used before cost most of 7,456 buffers.
+repair_timing -hold -hold_margin 5
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

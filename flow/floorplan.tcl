@@ -46,23 +46,29 @@ proc macros_of {block master_name} {
 # Weight banks
 # Even banks form the west column and odd banks the east column, W0 and W1 at the south. All pins sit
 # on the macro's west edge, so the west column is mirrored to face the center.
+# Stacked banks are kept 2.16 um apart. A bank's lowest pin (read_data[0] on M4) lies 24 nm above
+# its bottom edge, and with the banks abutted no wire on it clears the obstruction of the bank below.
+# place_macro snaps each bank to the 48 nm M4 grid, and 2.16 um is the smallest gap that is both a
+# whole number of rows (eight) and of M4 tracks, so every gap comes out the same.
 set bank [$db findMaster fakeram7_64x256]
 set bank_width [expr {[$bank getWidth] / double($dbu)}]
 set bank_height [expr {[$bank getHeight] / double($dbu)}]
+set bank_gap 2.16
 foreach entry [macros_of $block fakeram7_64x256] {
   lassign $entry index inst
-  set y [expr {$core_bottom + ($index / 2) * $bank_height}]
+  set y [expr {$core_bottom + ($index / 2) * ($bank_height + $bank_gap)}]
   if {$index % 2 == 0} {
     place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY
   } else {
     place_macro -macro_name [$inst getName] -location [list [expr {$core_right - $bank_width}] $y] -orientation R0
   }
 }
-set column_top [expr {$core_bottom + 4 * $bank_height}]
+set column_top [expr {$core_bottom + 4 * $bank_height + 3 * $bank_gap}]
 
 # Activation SRAMs
 # Two pairs at the south of the center channel. A0 faces A1 and A2 faces A3 across a pin channel,
-# and A1 and A2 stand back to back.
+# and A1 and A2 stand back to back. Every SRAM is also flipped upside down, so its read data pins,
+# which lie at the bottom of the pin edge in R0, come out at the channel mouth below the selector.
 set sram [$db findMaster fakeram_256x128]
 set sram_width [expr {[$sram getWidth] / double($dbu)}]
 set sram_height [expr {[$sram getHeight] / double($dbu)}]
@@ -76,7 +82,7 @@ set sram_left [list \
   [expr {$cluster_left + 3 * $sram_width + 2 * $pin_channel}]]
 foreach entry [macros_of $block fakeram_256x128] {
   lassign $entry index inst
-  set orientation [expr {$index % 2 == 0 ? "MY" : "R0"}]
+  set orientation [expr {$index % 2 == 0 ? "R180" : "MX"}]
   place_macro -macro_name [$inst getName] -location [list [lindex $sram_left $index] $core_bottom] -orientation $orientation
 }
 foreach inst [$block getInsts] {

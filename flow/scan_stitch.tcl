@@ -45,18 +45,70 @@ foreach {port first count} {clk 0 6 axi_clk 6 2} {
   }
 }
 
-# A chain's last flop drives scan_out, so it must not already drive a port
+# Chain ends
+# A chain's last flop drives scan_out in the functional mode too, so it must be known after reset.
+# We end each chain on a control flop with a synchronous reset (the $_SDFF and $_SDFFE cells of
+# synthesis, where reset wins over enable) on an ungated clock, and never on one that drives a port.
 proc ends_free {flop} {
   set net [[$flop findITerm QN] getNet]
   return [expr {$net eq "NULL" || [llength [$net getBTerms]] == 0}]
 }
 
-set dropped_ties {}
+proc ungated {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+proc reset_on_end {flop} {
+  return [expr {[regexp {\$_SDFFE?_} [$flop getName]] && [ungated $flop] && [ends_free $flop]}]
+}
+
+set ends {}
 dict for {chain members} $chains {
   if {![llength $members]} { error "scan: chain $chain has no flops" }
   set last [expr {[llength $members] - 1}]
-  while {$last > 0 && ![ends_free [lindex $members $last]]} { incr last -1 }
-  set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+  while {$last >= 0 && ![reset_on_end [lindex $members $last]]} { incr last -1 }
+  if {$last >= 0} { dict set ends $chain [lindex $members $last] }
+}
+
+# Most axi_clk flops with a reset sit behind clock gates, so a strip can hold none. Such a chain
+# takes the nearest one of its own clock from another chain.
+dict for {chain members} $chains {
+  if {[dict exists $ends $chain]} continue
+  lassign [[lindex $members end] getLocation] x y
+  set best ""
+  dict for {other other_members} $chains {
+    if {$other == $chain || ($other < 6) != ($chain < 6)} continue
+    foreach flop $other_members {
+      if {$flop in [dict values $ends] || ![reset_on_end $flop]} continue
+      lassign [$flop getLocation] flop_x flop_y
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $flop
+        set best_distance $distance
+        set best_chain $other
+      }
+    }
+  }
+  if {$best eq ""} { error "scan: no flop of its clock with a synchronous reset is left to end chain $chain" }
+  dict set chains $best_chain [lsearch -all -inline -not -exact [dict get $chains $best_chain] $best]
+  dict set chains $chain [concat $members [list $best]]
+  dict set ends $chain $best
+}
+
+set dropped_ties {}
+dict for {chain members} $chains {
+  set end [dict get $ends $chain]
+  set members [concat [lsearch -all -inline -not -exact $members $end] [list $end]]
 
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   foreach flop $members {
@@ -75,7 +127,7 @@ dict for {chain members} $chains {
   $scan_output disconnect
   $scan_output connect $previous
   lappend dropped_ties $tie_net
-  puts "scan: chain $chain has [llength $members] flops"
+  puts "scan: chain $chain has [llength $members] flops, ends on [[lindex $members end] getName]"
 }
 
 # The ports were tied low before stitching. Tie cells left without loads go.

@@ -7,3 +7,10 @@ cts-2,cts (stopped),30.5,,,,,,,one buffer a SRAM at 70 ps ahead of the register 
 cts-3,cts,30.4,0.0,15.0,,,7712.2,55334,SRAM buffers at 100 ps ahead; trees matched to 3.3 ps at SS; 123 SLVT swaps; 7456 hold buffers; placement estimates
 grt-1,global_route,-122.9,-608.9,14.7,0,,7772.0,55990,global-route parasitics; A1 read data to the selector zero flags has 360 ps of wire
 route-1,detail_route (running),,,,0,9,7772.0,55990,markers after iteration 10; six are read_data[0] of W2 to W7 against the bank below; no database written in the session
+place-4 (stopped),global_place,,,,,,,,scan stitching found no synchronous-reset flop on an ungated clock in chain 7; stopped before writing
+place-5,place,54.0,0.0,-10.0,0,,6736.6,44470,synthesis input digest cbc229e2f013; banks 2.16 um apart; activation SRAMs R180 and MX; chains end on reset flops
+cts-4 (stopped),cts (stopped),,,,,,,,port buffers before the tree; CTS-0105 skipped the ungated clk net; register mean 505.5 ps
+cts-5 (stopped),cts (stopped),,,,,,,,port buffers before the SRAM hookup; A0 clocked 32.7 ps after the register mean of 301.2 ps
+cts-6 (stopped),cts (stopped),,,,,,,,port buffers after the SRAM hookup; A0 still 32.6 ps after the register mean; its clock pin is at the south end of the channel
+cts-7,cts,24.3,0.0,5.0,,,7278.9,49969,late SRAMs hung again earlier; BUFx12f at both clock ports; trees 1.6 ps apart at SS; 21 SLVT swaps; 3608 hold buffers at 5 ps margin; placement estimates before legalization
+grt-2,global_route,3.4,0.0,5.0,0,,7298.1,50146,global-route parasitics; worst SRAM read path +235.5 ps; 133 hold buffers

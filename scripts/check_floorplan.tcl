@@ -36,8 +36,14 @@ set aspect [expr {[$core dy] / double([$core dx])}]
 if {$aspect < 1.4 || $aspect > 1.6} { fail [format "core height to width is %.2f, the target is about 1.5" $aspect] }
 
 # Macros: banks in two columns on the side edges, SRAM pairs on the south edge, pins to the center
-# All pins of both macros lie on their west edge in R0, so MY turns them east.
-proc pin_side {inst} { return [expr {[$inst getOrient] eq "MY" ? "east" : [$inst getOrient] eq "R0" ? "west" : "other"}] }
+# All pins of both macros lie on their west edge in R0, so MY and R180 turn them east.
+proc pin_side {inst} {
+  switch [$inst getOrient] {
+    R0 - MX { return west }
+    MY - R180 { return east }
+    default { return other }
+  }
+}
 proc index_of {inst} { regexp {.*?(\d+)\D*$} [$inst getName] -> index; return $index }
 
 # Placed macros snap to the M4 tracks, so positions are judged to within half a micron
@@ -51,23 +57,42 @@ foreach inst [$block getInsts] {
   }
 }
 if {[dict size $banks] != 8 || [dict size $srams] != 4} { fail "found [dict size $banks] banks and [dict size $srams] activation SRAMs" }
+# Stacked banks stand exactly eight rows apart (2.16 um, also a whole number of M4 tracks), so that
+# the wire on a bank's lowest pin clears the bank below. The gap is held to the database unit.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set bank_gap [expr {8 * $row_height}]
 set column_top 0
 dict for {index inst} $banks {
   set box [$inst getBBox]
   set column_top [expr {max($column_top, [$box yMax])}]
   if {$index % 2 == 0} {
-    if {![near [$box xMin] [$core xMin]] || [pin_side $inst] ne "east"} { fail "bank W$index must stand on the west edge with its pins east (MY), it is [$inst getOrient] at x [um [$box xMin]]" }
+    if {![near [$box xMin] [$core xMin]] || [$inst getOrient] ne "MY"} { fail "bank W$index must stand on the west edge with its pins east (MY), it is [$inst getOrient] at x [um [$box xMin]]" }
   } else {
-    if {![near [$box xMax] [$core xMax]] || [pin_side $inst] ne "west"} { fail "bank W$index must stand on the east edge with its pins west (R0), it is [$inst getOrient] at x [um [$box xMax]]" }
+    if {![near [$box xMax] [$core xMax]] || [$inst getOrient] ne "R0"} { fail "bank W$index must stand on the east edge with its pins west (R0), it is [$inst getOrient] at x [um [$box xMax]]" }
   }
-  if {![near [$box yMin] [expr {[$core yMin] + ($index / 2) * ([$box yMax] - [$box yMin])}]]} { fail "bank W$index is not at its place [expr {$index / 2}] in its column" }
+  if {$index < 2} {
+    if {![near [$box yMin] [$core yMin]]} { fail "bank W$index is not at the bottom of its column" }
+  } elseif {[dict exists $banks [expr {$index - 2}]]} {
+    set gap [expr {[$box yMin] - [[[dict get $banks [expr {$index - 2}]] getBBox] yMax]}]
+    if {$gap != $bank_gap} { fail "bank W$index stands [um $gap] um above the bank below, the gap must be eight rows ([um $bank_gap] um)" }
+  }
 }
 set previous ""
 dict for {index inst} [lsort -stride 2 -integer -index 0 $srams] {
   set box [$inst getBBox]
   if {![near [$box yMin] [$core yMin]]} { fail "activation SRAM A$index is not on the south edge" }
   set want [expr {$index % 2 == 0 ? "east" : "west"}]
-  if {[pin_side $inst] ne $want} { fail "activation SRAM A$index has its pins [pin_side $inst] ([$inst getOrient]), they must face its pair to the $want" }
+  set orientation [expr {$index % 2 == 0 ? "R180" : "MX"}]
+  if {[$inst getOrient] ne $orientation} { fail "activation SRAM A$index is [$inst getOrient] with its pins [pin_side $inst], it must be $orientation with its pins to the $want and its read data at the top" }
+
+  # Read data must leave at the top, next to the selector
+  set read_bottom [$box yMax]
+  foreach iterm [$inst getITerms] {
+    if {![string match rd_out* [[$iterm getMTerm] getName]]} continue
+    lassign [$iterm getAvgXY] - x y
+    set read_bottom [expr {min($read_bottom, $y)}]
+  }
+  if {$read_bottom < ([$box yMin] + [$box yMax]) / 2} { fail "activation SRAM A$index has read data pins down to y [um $read_bottom], below the middle of the macro" }
   if {$previous ne "" && [$box xMin] < [[$previous getBBox] xMax]} { fail "activation SRAM A$index is not east of A[expr {$index - 1}]" }
   if {$index % 2 == 1 && $previous ne "" && [um [expr {[$box xMin] - [[$previous getBBox] xMax]}]] < 4} { fail "the pin channel of A[expr {$index - 1}] and A$index is narrower than 4 um" }
   set previous $inst

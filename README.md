@@ -19,25 +19,26 @@ sign-off run are still open (see *Status* below).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 1.1 GHz (0.909 ns) | WNS -122.9 ps, TNS -608.9 ps on 13 endpoints (global-route parasitics) | `grt-1`, f5029f4 |
-| the same, before routing | | WNS +30.4 ps with the trees built, placement estimates | `cts-3`, f5029f4 |
-| hold at SS and FF | no violation | +30.7 ps at SS, +14.7 ps at FF (global-route parasitics) | `grt-1`, f5029f4 |
-| selector loop slack for the ECO | at least 60 ps | 78.6 ps after placement | `place-3`, 4b58264 |
+| core clock, setup at SS | 1.1 GHz (0.909 ns) | WNS +3.4 ps, TNS 0 (global-route parasitics) | `grt-2`, this commit |
+| hold at SS and FF | no violation | +15.7 ps at SS, +5.0 ps at FF (global-route parasitics) | `grt-2`, this commit |
+| selector loop slack for the ECO | at least 60 ps | 69.3 ps after placement | `place-5`, this commit |
 | dense tile, one vector | at most 300 cycles | 288 cycles | bench `+test=workload`, 31e5f5e |
 | tile with half its groups zero | at most 184 cycles | 172 cycles | bench `+test=workload`, 31e5f5e |
 | selection to accumulator update | at most 8 cycles | 6 cycles | `make latency`, f5029f4 |
-| cells | about 48,000 | 44,903 after placement, 55,990 with trees and hold buffers (16 lanes) | `place-3`, `grt-1` |
-| utilization at the floorplan | 56% | 55.9% (59.5% after global routing) | `place-3`, `grt-1` |
+| cells | about 48,000 | 44,470 after placement, 50,146 with trees and hold buffers (16 lanes) | `place-5`, `grt-2` |
+| utilization at the floorplan | 56% | 55.9% (58.4% after global routing) | `place-5`, `grt-2` |
 | outline | about 2:3, portrait | core 170.10 × 255.15 µm, die 172.26 × 257.31 µm | `place-3`, 4b58264 |
-| SLVT share | at most 25% of cells | 0.20% | `grt-1`, f5029f4 |
-| tree insertion, clk against axi_clk | within 30 ps at SS | 383.4 and 386.4 ps mean | `grt-1`, f5029f4 |
-| clock-pin slew | at most 60 ps at TT | not measured at TT; 227 ps at SS at the clk root | `grt-1`, f5029f4 |
-| global-route overflow | none | 0 | `grt-1`, f5029f4 |
+| SLVT share | at most 25% of cells | 0.04% (21 cells) | `grt-2`, this commit |
+| tree insertion, clk against axi_clk | within 30 ps at SS | 326.6 and 325.9 ps mean | `grt-2`, this commit |
+| clock-pin slew | at most 60 ps at TT | not measured at TT; 188.5 ps at SS at the activation SRAM clock pins, 14 pins over 60 ps | `cts-7`, this commit |
+| global-route overflow | none | 0 | `grt-2`, this commit |
 | static IR drop | at most 3% per rail | not yet run | |
 
-The setup misses are the paths from the activation SRAMs' read data, whose
-pins lie at the bottom of the macros, to the selector's zero flags. The run
-records in `runs/` give the cause and the planned fix.
+The first global route (`grt-1`) missed setup by 122.9 ps on the paths from
+the activation SRAMs' read pins, which lay at the bottom of the macros, to the
+selector's zero flags. Turning the SRAMs so their read data leaves at the top
+fixed it (`grt-2`); `runs/floorplan_fixes.rst` has the figures before and
+after.
 
 ## Layout of the repository
 
@@ -85,6 +86,7 @@ the content of its inputs changes.
 Open items, each with its figure, are listed in `signoff/pending`, and the run
 table is `runs/runs.csv`. The flow has stages up to GDS (`make final`) and
 `make signoff` runs the sign-off command and the project's own checks, but
-neither has run to the end yet: the first detailed route converged to nine
-router markers and was stopped without a database. No routed timing, power, IR
+neither has run to the end yet: the first detailed route (on the earlier
+floorplan) converged to nine router markers and was stopped without a
+database, and the fixed floorplan has been taken only through global routing. No routed timing, power, IR
 drop, DRC or LVS figure exists yet. RTL freeze has not been declared.
