@@ -19,19 +19,19 @@ sign-off run are still open (see *Status* below).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 1.1 GHz (0.909 ns) | WNS +3.4 ps, TNS 0 (global-route parasitics) | `grt-2`, this commit |
-| hold at SS and FF | no violation | +15.7 ps at SS, +5.0 ps at FF (global-route parasitics) | `grt-2`, this commit |
-| selector loop slack for the ECO | at least 60 ps | 69.3 ps after placement | `place-5`, this commit |
+| core clock, setup at SS | 1.1 GHz (0.909 ns) | WNS +3.4 ps, TNS 0 (global-route parasitics) | `grt-2`, 30902bd |
+| hold at SS and FF | no violation | +15.7 ps at SS, +5.0 ps at FF (global-route parasitics) | `grt-2`, 30902bd |
+| selector loop slack for the ECO | at least 60 ps | 69.3 ps after placement | `place-5`, 30902bd |
 | dense tile, one vector | at most 300 cycles | 288 cycles | bench `+test=workload`, 31e5f5e |
 | tile with half its groups zero | at most 184 cycles | 172 cycles | bench `+test=workload`, 31e5f5e |
 | selection to accumulator update | at most 8 cycles | 6 cycles | `make latency`, f5029f4 |
 | cells | about 48,000 | 44,470 after placement, 50,146 with trees and hold buffers (16 lanes) | `place-5`, `grt-2` |
 | utilization at the floorplan | 56% | 55.9% (58.4% after global routing) | `place-5`, `grt-2` |
 | outline | about 2:3, portrait | core 170.10 × 255.15 µm, die 172.26 × 257.31 µm | `place-3`, 4b58264 |
-| SLVT share | at most 25% of cells | 0.04% (21 cells) | `grt-2`, this commit |
-| tree insertion, clk against axi_clk | within 30 ps at SS | 326.6 and 325.9 ps mean | `grt-2`, this commit |
-| clock-pin slew | at most 60 ps at TT | not measured at TT; 188.5 ps at SS at the activation SRAM clock pins, 14 pins over 60 ps | `cts-7`, this commit |
-| global-route overflow | none | 0 | `grt-2`, this commit |
+| SLVT share | at most 25% of cells | 0.04% (21 cells) | `grt-2`, 30902bd |
+| tree insertion, clk against axi_clk | within 30 ps at SS | 326.6 and 325.9 ps mean | `grt-2`, 30902bd |
+| clock-pin slew | at most 60 ps at TT | not measured at TT; 188.5 ps at SS at the activation SRAM clock pins, 14 pins over 60 ps | `cts-7`, 30902bd |
+| global-route overflow | none | 0 | `grt-2`, 30902bd |
 | static IR drop | at most 3% per rail | not yet run | |
 
 The first global route (`grt-1`) missed setup by 122.9 ps on the paths from
