@@ -88,7 +88,7 @@ and the bench run (``+test=NAME``) or flow run that covers it.
      - serious
      - The core width is set from the band's budget, given in the floorplan
        section of the specification.
-     - runs ``place-3`` and ``grt-1``: macros legal, halos kept, no
+     - runs ``place-5`` and ``grt-2``: macros legal, halos kept, no
        global-route overflow in the band; detailed routing not finished
    * - DR-10
      - The scaler rules contradicted each other for a zero sum with an
