@@ -131,7 +131,14 @@ $(BUILD)/global_route.digest: $(BUILD)/cts.digest flow/global_route.tcl FORCE
 $(BUILD)/global_route.odb: $(BUILD)/global_route.digest $(BUILD)/cts.odb
 	$(OPENROAD) flow/global_route.tcl > $(LOGS)/global_route.log
 
-global_route: $(BUILD)/global_route.odb
+# Clock-pin slew at TT on global-route parasitics
+$(BUILD)/reports/global_route.clock_slew.txt: $(BUILD)/global_route.odb flow/report_clock_slew.tcl
+	@mkdir -p $(dir $@)
+	DB=$(BUILD)/global_route.odb PARASITICS=global_routing $(OPENROAD) flow/report_clock_slew.tcl > $(LOGS)/global_route_clock_slew.log
+	grep "^clock_slew:" $(LOGS)/global_route_clock_slew.log > $@
+	@head -1 $@
+
+global_route: $(BUILD)/global_route.odb $(BUILD)/reports/global_route.clock_slew.txt
 
 # Detailed routing
 $(BUILD)/route.digest: $(BUILD)/global_route.digest flow/detail_route.tcl FORCE

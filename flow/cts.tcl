@@ -73,7 +73,7 @@ proc ungated_buffers {root_name} {
 
 # SRAM clocks
 # Each SRAM gets its own buffer beside its clock pin, fed from the ungated tree at the point whose
-# arrival is about 100 ps ahead of the flops, with a penalty of 0.1 ps a micron for the distance.
+# arrival is about 100 ps ahead of the flops, with a penalty of 0.3 ps a micron for the distance (0.1 ps chose a net 140 um away).
 # The SRAM is then clocked about 70 ps ahead of the flops at SS (about 40 ps at FF), which covers
 # most of its 50 ps hold time and spares the hold buffers on its inputs.
 set register_mean [mean_clock_arrival clk slow]
@@ -90,52 +90,96 @@ proc tree_net_for {candidates x y target} {
   set best ""
   foreach candidate $candidates {
     lassign $candidate arrival cx cy net
-    set cost [expr {abs($arrival - $target) + 0.1 * (abs($cx - $x) + abs($cy - $y)) / double($::dbu)}]
+    set cost [expr {abs($arrival - $target) + 0.3 * (abs($cx - $x) + abs($cy - $y)) / double($::dbu)}]
     if {$best eq "" || $cost < $best_cost} { set best $net; set best_cost $cost }
   }
   return $best
 }
 
-set sram_buffers {}
-foreach pin $sram_clock_pins {
-  set macro [$pin getInst]
-  lassign [$pin getAvgXY] - x y
-  set best [tree_net_for $candidates $x $y $target]
-  # Banks have rows beside their pin face. The activation SRAMs' pins face a channel without rows,
-  # so their buffer goes just north of the macro. Legalization moves it onto a site.
-  set box [$macro getBBox]
-  if {[[$macro getMaster] getName] eq "fakeram_256x128"} {
-    set location [list $x [expr {[$box yMax] + 3 * $dbu}]]
-  } elseif {[$macro getOrient] eq "MY"} {
-    set location [list [expr {[$box xMax] + 3 * $dbu}] $y]
-  } else {
-    set location [list [expr {[$box xMin] - 3 * $dbu}] $y]
-  }
-  set name sram_clock_buffer_[llength $sram_buffers]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] $name]
-  $buffer setLocation {*}$location
+proc add_clock_buffer {master name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $net
-  $pin connect $net
+  return $buffer
+}
+
+# Each SRAM's clock pin gets a BUFx12f beside it (a BUFx6f gave 62 to 70 ps at SS in cts-8).
+# A bank's buffer stands in the rows beside its pin. An activation SRAM's pin lies at the south end
+# of a pin channel without rows, so its buffer stands in the window at the foot of the gap beside
+# the SRAM pair, level with the pin and about 20 um from it over the SRAM. Driven straight down the
+# channel, the 25 fF clock pin saw 102 ps of slew at SS (grt-2).
+# Every buffer below the top of the activation SRAMs is fed by a BUFx12f in the rows just above
+# the gap, and an activation SRAM's feed passes a repeater in the window level with the W0 and W1
+# clock pins on the way down. With one long wire from the top of the gap, the router's detour over
+# the bank column made 176 um of it, and 105 ps at TT (grt-3).
+set activation_left ""
+set activation_right ""
+set activation_top ""
+set bank_pin_y ""
+foreach pin $sram_clock_pins {
+  set box [[$pin getInst] getBBox]
+  lassign [$pin getAvgXY] - x y
+  if {[[[$pin getInst] getMaster] getName] ne "fakeram_256x128"} {
+    if {$bank_pin_y eq "" || $y < $bank_pin_y} { set bank_pin_y $y }
+    continue
+  }
+  if {$activation_left eq "" || [$box xMin] < $activation_left} { set activation_left [$box xMin] }
+  if {$activation_right eq "" || [$box xMax] > $activation_right} { set activation_right [$box xMax] }
+  if {$activation_top eq "" || [$box yMax] > $activation_top} { set activation_top [$box yMax] }
+}
+set activation_middle [expr {($activation_left + $activation_right) / 2}]
+set feed_y [expr {$activation_top + 3 * $dbu}]
+
+proc chain_to {first master name x y} {
+  set buffer [add_clock_buffer $master $name $x $y]
+  $first connect [[$buffer findITerm Y] getNet]
+  return [$buffer findITerm A]
+}
+
+set sram_buffers {}
+set sram_feeds {}
+foreach pin $sram_clock_pins {
+  set macro [$pin getInst]
+  lassign [$pin getAvgXY] - x y
+  set box [$macro getBBox]
+  set name sram_clock_buffer_[llength $sram_buffers]
+  if {[[$macro getMaster] getName] eq "fakeram_256x128"} {
+    set buffer_x [expr {$x < $activation_middle ? $activation_left - 3 * $dbu : $activation_right + 3 * $dbu}]
+  } elseif {[$macro getOrient] eq "MY"} {
+    set buffer_x [expr {[$box xMax] + 3 * $dbu}]
+  } else {
+    set buffer_x [expr {[$box xMin] - 3 * $dbu}]
+  }
+  set buffer [add_clock_buffer BUFx12f_ASAP7_75t_L $name $buffer_x $y]
+  $pin connect [[$buffer findITerm Y] getNet]
+  set first [$buffer findITerm A]
+  if {[[$macro getMaster] getName] eq "fakeram_256x128"} {
+    set first [chain_to $first BUFx12f_ASAP7_75t_L ${name}_repeater $buffer_x $bank_pin_y]
+  }
+  if {$y < $activation_top} {
+    set first [chain_to $first BUFx12f_ASAP7_75t_L ${name}_feed $buffer_x $feed_y]
+  }
+  lassign [[$first getInst] getLocation] fx fy
+  $first connect [tree_net_for $candidates $fx $fy $target]
   lappend sram_buffers $buffer
+  lappend sram_feeds $first
 }
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
 # Late SRAMs
-# A flipped activation SRAM has its clock pin at the south end of its channel, so its buffer drives
-# about 85 um of wire down the channel. Every SRAM that comes out later than 20 ps ahead of the
-# registers is hung again on a net earlier by its miss against the 70 ps aim.
-foreach pin $sram_clock_pins buffer $sram_buffers {
+# Every SRAM that comes out later than 20 ps ahead of the registers is hung again on a net earlier
+# by its miss against the 70 ps aim.
+foreach pin $sram_clock_pins first $sram_feeds {
   set miss [expr {[clock_arrival_at [[$pin getInst] getName]/clk clk] - ($register_mean - 70)}]
   if {$miss < 50} continue
-  lassign [$pin getAvgXY] - x y
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect [tree_net_for $candidates $x $y [expr {$target - $miss}]]
+  lassign [[$first getInst] getLocation] fx fy
+  $first disconnect
+  $first connect [tree_net_for $candidates $fx $fy [expr {$target - $miss}]]
 }
 estimate_parasitics -placement
 sta::worst_slack_cmd max
@@ -161,6 +205,110 @@ foreach port {clk axi_clk} {
   puts "cts: $port port drives [llength $port_pins] pin"
 }
 estimate_parasitics -placement
+
+# Clock slew
+# Signoff holds every clock pin to 60 ps of slew at TT. After the trees, a few sinks stand far from
+# their leaf buffer (a flop 90 um from the rest of its cluster read 113 ps at TT in grt-2), and the
+# port buffer drives about 110 um to the root. On these estimates SS reads about 15% above TT for a
+# wire-bound pin, but the router's detours add more: leaf inputs read 60 to 73 ps here at SS and
+# 63 to 68 ps at TT after global routing (grt-3). Every clock pin over 55 ps at SS is treated,
+# a net at a time:
+# - where one or two pins are over, or at most half the net's loads, they get a BUFx12f of their
+#   own, halfway between the driver and them;
+# - on any other net, the farther half of the pins over get a BUFx12f among them.
+# In cts-13 a lone pin over on a net of two loads took the second rule, so its buffer stood beside
+# it and the long wire stayed in front: four passes stacked four buffers at the clk root.
+# Handing all loads to a new buffer, which the first version of this pass did, changes nothing on a
+# wire-bound net and made a BUFx6f drive what a BUFx12f had driven (cts-8, stopped). Making the
+# driver stronger instead stopped the estimator (EST-0104, cts-9 and cts-10), by swapMaster and by
+# replace_cell alike.
+set clock_slew_limit 55
+proc clock_input_pins_over {limit_ps} {
+  set over {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
+      if {$slew > $limit_ps} { lappend over [list $iterm $slew] }
+    }
+  }
+  return $over
+}
+proc centroid {iterms} {
+  set sx 0.0; set sy 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] - x y
+    set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
+  }
+  return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
+}
+proc isolate_clock_pins {iterms x y} {
+  set pins {}
+  foreach iterm $iterms { lappend pins [sta::find_pin [$iterm getName]] }
+  # insert_buffer appends a number to the name, so the new buffer is found from a load. It also
+  # put the buffer beside the loads whatever -location said (cts-12: four in a row at the root, the
+  # long wire left in front of them), so the buffer is moved where it belongs.
+  insert_buffer -load_pins $pins -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name clock_slew_buffer
+  set net [[lindex $iterms 0] getNet]
+  $net setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+      $buffer setPlacementStatus PLACED
+    }
+  }
+}
+set slew_buffers 0
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set over [clock_input_pins_over $clock_slew_limit]
+  puts "cts: clock slew pass $pass, [llength $over] clock pins over $clock_slew_limit ps at SS"
+  if {![llength $over]} break
+  set by_net [dict create]
+  foreach entry $over {
+    lassign $entry iterm slew
+    puts [format "cts:   %s %.1f ps" [$iterm getName] $slew]
+    dict lappend by_net [[$iterm getNet] getName] $iterm
+  }
+  dict for {net_name iterms} $by_net {
+    set net [$block findNet $net_name]
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+    }
+    if {$driver eq ""} {
+      lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] - dx dy
+    } else {
+      lassign [$driver getAvgXY] - dx dy
+    }
+    if {[llength $iterms] <= 2 || 2 * [llength $iterms] <= $loads} {
+      lassign [centroid $iterms] cx cy
+      isolate_clock_pins $iterms [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}]
+      incr slew_buffers
+      continue
+    }
+    set by_distance {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] - x y
+      lappend by_distance [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm]
+    }
+    set by_distance [lsort -real -decreasing -index 0 $by_distance]
+    set far {}
+    foreach entry [lrange $by_distance 0 [expr {([llength $by_distance] + 1) / 2 - 1}]] { lappend far [lindex $entry 1] }
+    lassign [centroid $far] cx cy
+    isolate_clock_pins $far $cx $cy
+    incr slew_buffers
+  }
+  # The timer reads stale slews after insert_buffer until a full update: cts-11 repeated its first
+  # pass four times on pins that already had their buffer, and chained up to four in front of them.
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+puts "cts: $slew_buffers clock slew buffers, [llength [clock_input_pins_over $clock_slew_limit]] clock pins still over $clock_slew_limit ps at SS"
 
 # Tree matching
 # The axi_clk tree is smaller, so it is shorter. Buffers on the root of the shorter tree bring the
@@ -222,7 +370,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 global_connect
-detailed_placement
+# Up to 60 um, as in placement: buffers put in by script may stand over a macro
+detailed_placement -max_displacement {60 60}
 check_placement -verbose
 
 write_db $build/cts.odb

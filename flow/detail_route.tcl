@@ -10,7 +10,7 @@ file mkdir [file dirname $stem]
 detailed_route \
   -output_drc $stem.drc.rpt \
   -drc_report_iter_step 5 \
-  -droute_end_iter 64 \
+  -droute_end_iter 16 \
   -or_seed 1 \
   -verbose 1
 

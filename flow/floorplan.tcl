@@ -89,14 +89,64 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
 
+# Side gaps
+# The gaps between the bank columns and the activation SRAMs have rows (see above) for the clock
+# buffers of W0, W1 and the activation SRAMs. Left open, they also drew the activation loader's
+# write registers, whose clock leaves then ran 100 um down the gaps, where the macro grid's M5
+# straps leave few vertical tracks (grt-3: 98 ps at TT). Hard blockages keep logic out of them,
+# except for a window at the foot of each gap and one level with the W0 and W1 clock pins.
+set gap_top [expr {$core_bottom + $sram_height + 2}]
+set bank_pin_y [expr {$core_bottom + $bank_height}]
+# Their edges fall on row edges: a row that a blockage covers only in part keeps its endcaps, which
+# the legalizer's check then fails (DPL-0004, place-9).
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+proc row_edge {y direction} {
+  set rows [expr {($y - $::core_bottom) / $::row_height}]
+  set rows [expr {$direction eq "up" ? ceil($rows - 1e-6) : floor($rows + 1e-6)}]
+  return [expr {$::core_bottom + $rows * $::row_height}]
+}
+set side_blockages {}
+foreach {gap_left gap_right} [list [expr {$core_left + $bank_width}] $cluster_left \
+    [expr {$cluster_left + $cluster_width}] [expr {$core_right - $bank_width}]] {
+  lappend side_blockages [list $gap_left [row_edge [expr {$core_bottom + 2.16}] up] $gap_right [row_edge [expr {$bank_pin_y - 2.5}] down]]
+  lappend side_blockages [list $gap_left [row_edge [expr {$bank_pin_y + 2.5}] up] $gap_right [row_edge $gap_top up]]
+}
+foreach region $side_blockages { create_blockage -region $region }
+
 # Rows, halos and taps
 # Cutting rows 2 um around every macro gives the halo on each side that faces cells. Rows left
-# shorter than 10 um, such as those in the pin channels, are dropped.
+# shorter than 5 um, such as those in the pin channels, are dropped. The 9.4 um gaps between the
+# bank columns and the activation SRAMs keep their rows: the clock buffers of W0, W1 and the
+# activation SRAMs stand there (with a 10 um floor they were legalized 40 um away, grt-2).
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 2 -halo_width_y 2 \
-  -row_min_width 10
+  -row_min_width 5
+
+# tapcell does not cut rows at blockages, and rows, taps and endcaps left under the side-gap
+# blockages fail the legalizer's check (DPL-0004, place-8). They are taken out here.
+set removed_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach region $side_blockages {
+    lassign $region x0 y0 x1 y1
+    if {[$box xMin] >= round(($x0 - 0.01) * $dbu) && [$box xMax] <= round(($x1 + 0.01) * $dbu) &&
+        [$box yMin] >= round($y0 * $dbu) - 1 && [$box yMax] <= round($y1 * $dbu) + 1} {
+      foreach inst [$block getInsts] {
+        set cell [$inst getBBox]
+        if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+          if {![string match TAPCELL* [[$inst getMaster] getName]]} { error "floorplan: [$inst getName] stands in a side gap" }
+          odb::dbInst_destroy $inst
+        }
+      }
+      odb::dbRow_destroy $row
+      incr removed_rows
+      break
+    }
+  }
+}
+puts "floorplan: $removed_rows rows taken out under the side-gap blockages"
 
 # Channel mouths
 # The placer packs cells against the north ends of the pin channels, where 270 wires of each pair

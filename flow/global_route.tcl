@@ -30,7 +30,8 @@ repair_timing -setup -setup_margin 20 -skip_last_gasp
 repair_timing -hold -hold_margin 5
 
 global_route -start_incremental
-detailed_placement
+# Up to 60 um, as in placement: buffers put in by script may stand over a macro
+detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $stem.congestion_repaired.rpt
 global_connect
 
@@ -43,17 +44,14 @@ check_placement -verbose
 write_db $build/global_route.odb
 
 # Stage figures
-proc worst_slack_at {side corner} {
-  set worst ""
-  foreach path [find_timing_paths -path_delay $side -corner $corner] {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} { set worst $slack }
-  }
-  if {$worst eq ""} { error "global_route: no $side path at $corner" }
-  return $worst
-}
-puts [format "global_route: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
-  [worst_slack_at max slow] [worst_slack_at min slow] [worst_slack_at min fast]]
+# get_property read slack and slew 10^12 times too large in this session after the repairs
+# (grt-2), so the figures come from the reports.
+puts "global_route: worst setup slack at SS"
+report_checks -path_delay max -corner slow -format slack_only -digits 1
+puts "global_route: worst hold slack at SS"
+report_checks -path_delay min -corner slow -format slack_only -digits 1
+puts "global_route: worst hold slack at FF"
+report_checks -path_delay min -corner fast -format slack_only -digits 1
 puts [format "global_route: mean insertion at SS, clk %.1f ps, axi_clk %.1f ps" \
   [mean_clock_arrival clk slow] [mean_clock_arrival axi_clk slow]]
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
@@ -62,26 +60,4 @@ report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_c
 set read_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "direction == output"]
 report_checks -path_delay max -corner slow -through $read_pins -fields {cap} -digits 1
 
-# Clock slew, worst corner, over every clock input pin
-set block [ord::get_db_block]
-set worst_slew 0
-set worst_pin ""
-set slow_pins 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set pin [sta::find_pin [$iterm getName]]
-    if {$pin eq "" || $pin eq "NULL"} { error "global_route: no timing pin for [$iterm getName]" }
-    set slew [get_property $pin slew_max]
-    if {$slew > 60} { incr slow_pins }
-    if {$slew > $worst_slew} { set worst_slew $slew; set worst_pin [$iterm getName] }
-  }
-}
-puts [format "global_route: worst clock slew %.1f ps at %s, %d clock pins over 60 ps" $worst_slew $worst_pin $slow_pins]
-foreach port {clk axi_clk} {
-  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-    puts [format "global_route: %s port drives %s, slew %.1f ps" $port [$iterm getName] \
-      [get_property [sta::find_pin [$iterm getName]] slew_max]]
-  }
-}
+# Clock slew at TT is reported by flow/report_clock_slew.tcl in a session of its own.

@@ -14,7 +14,9 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 60 -skip_last_gasp
 global_connect
 
-detailed_placement
+# The legalizer looks about 27 um each way by default. With the side gaps blocked, an inverter that
+# global placement left over A1 had no site that near (DPL-0036, place-7), so it may look 60 um.
+detailed_placement -max_displacement {60 60}
 optimize_mirroring
 check_placement -verbose
 

@@ -75,7 +75,7 @@ foreach net [$block getNets] {
     set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} { error "report: no timing pin for $name" }
-    set slew [sta::time_sta_ui [get_property $pin slew_max]]
+    set slew [get_property $pin slew_max]
     if {$slew > $worst_slew} { set worst_slew $slew; set worst_slew_pin $name }
   }
 }

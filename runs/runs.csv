@@ -14,3 +14,18 @@ cts-5 (stopped),cts (stopped),,,,,,,,port buffers before the SRAM hookup; A0 clo
 cts-6 (stopped),cts (stopped),,,,,,,,port buffers after the SRAM hookup; A0 still 32.6 ps after the register mean; its clock pin is at the south end of the channel
 cts-7,cts,24.3,0.0,5.0,,,7278.9,49969,late SRAMs hung again earlier; BUFx12f at both clock ports; trees 1.6 ps apart at SS; 21 SLVT swaps; 3608 hold buffers at 5 ps margin; placement estimates before legalization
 grt-2,global_route,3.4,0.0,5.0,0,,7298.1,50146,global-route parasitics; worst SRAM read path +235.5 ps; 133 hold buffers
+place-6,place,,,,,,,,rows kept down to 5 um so that the side gaps have rows; activation loader write registers moved into the gaps
+cts-8 (stopped),cts (stopped),,,,,,,,clock slew pass handed whole nets to a BUFx6f; 64 pins still over 55 ps at SS after three passes
+cts-9 (stopped),cts (stopped),,,,,,,,clock drivers made stronger by swapMaster; EST-0104 inconsistent parasitics state
+cts-10 (stopped),cts (stopped),,,,,,,,clock drivers made stronger by replace_cell; EST-0104 again
+cts-11,cts,,,,,,,,stale slews after insert_buffer; up to four slew buffers in a row; global route stopped
+cts-12,cts,,,,,,,,timing update after each pass; insert_buffer ignored -location; four buffers in a row at the clk root; global route stopped
+cts-13,cts,,,,,,,,slew buffers moved to the midpoint by script; a lone pin took the far-half rule; same stack; global route stopped
+cts-14,cts,30.9,0.0,5.0,,,,,17 clock slew buffers at a 70 ps limit at SS; 4424 hold buffers
+grt-3,global_route,1.6,0.0,-0.3,0,,,,TT clock slew worst 104.7 ps with 25 pins over 60 ps; SRAM feed detoured 176 um over the bank column
+place-7 (stopped),place (stopped),,,,,,,,hard blockages over the side gaps; an inverter over A1 found no site within the legalizer's default reach (DPL-0036)
+place-8 (stopped),place (stopped),,,,,,,,rows taps and endcaps under the side-gap blockages failed the legalizer's check (DPL-0004)
+place-9 (stopped),place (stopped),,,,,,,,12 endcaps of rows covered in part by a blockage (DPL-0004)
+place-10,place,,,,,,6641.7,41862,side gaps blocked but for two windows each; blockage edges on row edges; cells without taps
+cts-15,cts,32.3,0.0,5.0,,,,50439,36 clock slew buffers at a 55 ps limit at SS; SRAM feeds and repeaters in the gap windows; 7504 hold buffers; cells without taps
+grt-4,global_route,16.5,0.0,4.8,0,,7442.7,50776,TT clock slew worst 72.4 ps with 15 of 9175 pins over 60 ps; hold +12.1 ps at SS; cells without taps

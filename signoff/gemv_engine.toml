@@ -1,6 +1,9 @@
 include = "signoff/gemv_engine.limits.toml"
 design = "design.json"
 
+# A flat 50,000-cell block with twelve macros: every tool gets three times its usual time-out
+patience = 3
+
 # Clocks: axi_clk is clk divided by two outside the block, rising edges aligned
 related_clocks = [["clk", "axi_clk"]]
 
