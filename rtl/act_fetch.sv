@@ -20,7 +20,10 @@ module act_fetch (
   logic [1:0] pass;
   logic [6:0] word;
   logic [1:0] last_pass;
-  logic [6:0] last_word;
+  // The last word of a pass, 2 * job_cols - 1, is odd, so only its upper six bits are stored.
+  // A stored bit 0 would always be loaded with 1; synthesis kept it as a constant, and the
+  // netlist then no longer matched the RTL from states before the first job.
+  logic [5:0] last_word_high;
   logic       read_last;
 
   // Next word
@@ -34,7 +37,7 @@ module act_fetch (
   // job parameters are registered. It is never the last word of its pass.
   assign fetch_pass = job_start ? 2'd0 : pass;
   assign fetch_word = job_start ? 7'd0 : word;
-  assign fetch_last = ~job_start & (word == last_word);
+  assign fetch_last = ~job_start & (word == {last_word_high, 1'b1});
   assign fetch_final = fetch_last & (pass == last_pass);
   assign issue = (active | job_start) & (credit < 3'd5);
 
@@ -58,7 +61,7 @@ module act_fetch (
   always_ff @(posedge clk) begin
     if (job_start) begin
       last_pass <= job_batch;
-      last_word <= 7'({job_cols, 1'b0} - 8'd1);
+      last_word_high <= 6'(job_cols - 7'd1);
     end
   end
 
