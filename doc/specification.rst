@@ -465,6 +465,15 @@ would need 11 µm a side, which this core does not have. We use the review's
 other fix: A1 and A2 stand back to back, and the bank registers spread along
 the inner bank faces above the activation SRAMs.
 
+The two 9.36 µm gaps beside the bank faces hold no logic. Hard placement
+blockages cover them up to 2 µm above the activation SRAMs, except two windows
+in each: one at the foot of the gap and one level with the W0 and W1 clock
+pins. The windows hold the SRAM clock buffers, so that each activation SRAM's
+clock pin, at the south end of its row-less pin channel, is driven from about
+20 µm away, and the W0 and W1 clock pins from beside them. Without the
+blockages, registers of the activation loader moved into the gaps and their
+clock leaves broke the clock-pin slew limit (run record *Clock-pin slew*).
+
 Pins are placed by edge. The weight and activation streams enter the west edge
 above the west bank column, the result stream leaves the east edge above the
 east column, and the AXI4-Lite port, clocks, resets and scan ports are on the

@@ -3,8 +3,9 @@ source flow/setup.tcl
 read_db $build/route.odb
 source flow/rc.tcl
 
-# Filler in every row. The one-site filler closes every gap, so no row is left open.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Filler in every row. The one-site filler closes every gap, so no row is left open. The legalizer
+# wants fillers of each threshold flavour in the design, SLVT too (DPL-0050, final-1).
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

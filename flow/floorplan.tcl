@@ -124,29 +124,25 @@ tapcell -distance 25 \
   -halo_width_x 2 -halo_width_y 2 \
   -row_min_width 5
 
-# tapcell does not cut rows at blockages, and rows, taps and endcaps left under the side-gap
-# blockages fail the legalizer's check (DPL-0004, place-8). They are taken out here.
-set removed_rows 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
+# tapcell does not cut rows at blockages, and taps and endcaps left under the side-gap blockages
+# fail the legalizer's check (DPL-0004, place-8), so they are taken out here. The rows stay: the
+# grid's M7 straps follow the rows, and with the rows gone the window rows were islands that no
+# strap reached (signoff grid and ir checks on route-2: 1,086 VDD and 694 VSS pins cut off).
+set removed_taps 0
+foreach inst [$block getInsts] {
+  if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+  set cell [$inst getBBox]
   foreach region $side_blockages {
     lassign $region x0 y0 x1 y1
-    if {[$box xMin] >= round(($x0 - 0.01) * $dbu) && [$box xMax] <= round(($x1 + 0.01) * $dbu) &&
-        [$box yMin] >= round($y0 * $dbu) - 1 && [$box yMax] <= round($y1 * $dbu) + 1} {
-      foreach inst [$block getInsts] {
-        set cell [$inst getBBox]
-        if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
-          if {![string match TAPCELL* [[$inst getMaster] getName]]} { error "floorplan: [$inst getName] stands in a side gap" }
-          odb::dbInst_destroy $inst
-        }
-      }
-      odb::dbRow_destroy $row
-      incr removed_rows
+    if {[$cell xMin] >= round($x0 * $dbu) - 1 && [$cell xMax] <= round($x1 * $dbu) + 1 &&
+        [$cell yMin] >= round($y0 * $dbu) - 1 && [$cell yMax] <= round($y1 * $dbu) + 1} {
+      odb::dbInst_destroy $inst
+      incr removed_taps
       break
     }
   }
 }
-puts "floorplan: $removed_rows rows taken out under the side-gap blockages"
+puts "floorplan: $removed_taps taps and endcaps taken out under the side-gap blockages"
 
 # Channel mouths
 # The placer packs cells against the north ends of the pin channels, where 270 wires of each pair

@@ -29,6 +29,33 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 20 -skip_last_gasp
 repair_timing -hold -hold_margin 5
 
+# Hold from the input ports
+# On extracted wires, paths from input ports to registers behind a clock slew buffer came out up
+# to 24 ps worse than these estimates (route-2: scan_in[1] to act_write_data[23] at -20.3 ps at
+# FF, +4.8 ps here). Each such endpoint under 25 ps at FF gets a BUFx2 in front of it, up to
+# three in a row.
+set port_hold_buffers 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set endpoints {}
+  foreach path [find_timing_paths -from [all_inputs] -path_delay min -corner fast -slack_max 25 \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[$pin is_top_level_port]} continue
+    lappend endpoints $pin
+  }
+  if {![llength $endpoints]} break
+  global_route -start_incremental
+  foreach pin $endpoints {
+    insert_buffer -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name port_hold_buffer
+    incr port_hold_buffers
+  }
+  detailed_placement -max_displacement {60 60}
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  sta::worst_slack_cmd max
+}
+puts "global_route: $port_hold_buffers hold buffers on paths from input ports"
+
 global_route -start_incremental
 # Up to 60 um, as in placement: buffers put in by script may stand over a macro
 detailed_placement -max_displacement {60 60}

@@ -14,7 +14,9 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 9.456 -pitch 20 -offse
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20 -offset 4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20 -offset 4
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The deck wants V6 cuts 45 nm apart; pdngen's default arrays in the M2 to M7 stacks gave 10,920
+# V6.S.1-2-3 markers (route-2), so the cuts stand 78 nm apart.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

@@ -9,6 +9,9 @@ set_dont_use $dont_use_cells
 
 # Electrical repair, then setup repair with LVT cells alone
 # Setup repair aims 60 ps above zero, the margin that the selector loop must keep for the pause ECO.
+# A buffer at every port that switches, as sign-off's electrical check wants (route-2: 72 ports met
+# logic directly). The clock ports get theirs with the trees.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 60 -skip_last_gasp

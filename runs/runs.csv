@@ -29,3 +29,11 @@ place-9 (stopped),place (stopped),,,,,,,,12 endcaps of rows covered in part by a
 place-10,place,,,,,,6641.7,41862,side gaps blocked but for two windows each; blockage edges on row edges; cells without taps
 cts-15,cts,32.3,0.0,5.0,,,,50439,36 clock slew buffers at a 55 ps limit at SS; SRAM feeds and repeaters in the gap windows; 7504 hold buffers; cells without taps
 grt-4,global_route,16.5,0.0,4.8,0,,7442.7,50776,TT clock slew worst 72.4 ps with 15 of 9175 pins over 60 ps; hold +12.1 ps at SS; cells without taps
+route-2,detail_route,,,,0,3,,50776,grt-4 routed in 53.7 min at 8 threads (peak 37.5 GB); three M3 markers against VSS via stacks
+final-1 (stopped),final (stopped),,,,,,,,DPL-0050: no SLVT fillers for the two SLVT cells
+final-2,final,4.7,0.0,-19.0,,3,7519.6,53413,own extraction; hold -16.8 ps at SS; cells with taps
+signoff-1,signoff,4.7,0.0,-20.3,,3,7442.7,50776,SIGNOFF FAIL on final-2; misses in runs/signoff_route2.rst
+eco-1 (stopped),eco (stopped),,,,,,,,the router took every net from its guides over the existing wires (1.5 million markers at 60%); stage left out
+place-11,place,,,,,6699.1,42575,RTL of c63f7ca (synthesis 36971 cells); rows kept under the side-gap blockages without taps; buffer_ports on every input and output; cells without taps
+cts-16,cts,14.0,0.0,5.0,,,,,20 clock slew buffers; 4250 hold buffers
+grt-5,global_route,4.9,0.0,4.2,0,,7377.1,49843,902 hold buffers on paths from input ports; hold +11.3 ps at SS; TT clock slew worst 91.7 ps with 3 of 9161 pins over 60 ps; cells without taps

@@ -73,3 +73,14 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Ports that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]", "s_axi_rdata[16]", "s_axi_rdata[17]", "s_axi_rdata[18]", "s_axi_rdata[19]", "s_axi_rdata[20]", "s_axi_rdata[21]", "s_axi_rdata[22]", "s_axi_rdata[23]", "s_axi_rdata[24]", "s_axi_rdata[25]", "s_axi_rdata[26]", "s_axi_rdata[27]", "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[30]", "s_axi_rdata[31]"]
+reason = "the block answers OKAY or SLVERR only, so bit 0 of each response is 0, and no register has a field above bit 15, so read data bits 31 to 16 read as zero (Interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words, and address bits 1 and 0 are ignored (Interface, AXI4-Lite)"
