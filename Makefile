@@ -181,8 +181,9 @@ ci: ci-function ci-flow ci-early test-floorplan-check latency reset-x-rtl
 ci-function:
 	signoff run signoff/gemv_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
 
-ci-early: $(BUILD)/global_place.odb
-	signoff run signoff/gemv_engine.toml --early $(BUILD)/global_place.odb --out $(SIGNOFF_OUT)/ci_early
+# On the legalized placement: global placement leaves cells in the blocked side gaps, far from taps
+ci-early: $(BUILD)/place.odb
+	signoff run signoff/gemv_engine.toml --early $(BUILD)/place.odb --out $(SIGNOFF_OUT)/ci_early
 
 # Port trace of the RTL against the reference model
 include tests/trace/trace.mk

@@ -48,7 +48,9 @@ and the bench run (``+test=NAME``) or flow run that covers it.
      - serious
      - A two-word prefetch buffer and five words of credit, decided from
        registered state.
-     - ``workload``: ``FIGURE sparse_tile_cycles``
+     - ``workload``: ``FIGURE sparse_tile_cycles``; on the final netlist of
+       ``route-2``, signoff's gate-level workload runs gave 172 from all four
+       starts (``signoff-1``)
    * - DR-5
      - The kit's ``fakeram_256x128`` model ORs a write into the old word, so a
        reloaded vector kept stale bits.
@@ -89,7 +91,9 @@ and the bench run (``+test=NAME``) or flow run that covers it.
      - The core width is set from the band's budget, given in the floorplan
        section of the specification.
      - runs ``place-5`` and ``grt-2``: macros legal, halos kept, no
-       global-route overflow in the band; detailed routing not finished
+       global-route overflow in the band; ``route-2`` and ``route-3``: no
+       router marker in the band (their three and two markers lie above
+       y = 97 µm), and signoff's macros check passed on both
    * - DR-10
      - The scaler rules contradicted each other for a zero sum with an
        infinite scale, and did not say whether the flush is judged before or

@@ -422,7 +422,7 @@ The outline was sized from the first synthesis of the full RTL (run
 taps are in. With the 18,067 µm² of the twelve macros, 56% utilization needs a
 core of 43,320 µm². At a height of 1.5 times the width that is a core of
 170.10 µm by 255.15 µm, inside a die of 172.26 µm by 257.31 µm. The floorplan
-reads 55.9%. The outline is fixed from RTL freeze on.
+reads 55.9%. The outline is fixed from RTL freeze on (commit c63f7ca).
 
 The macros follow the data flow. W0, W2, W4 and W6 form a column against the
 west edge, mirrored so that their pins face the center, and W1, W3, W5 and W7

@@ -34,6 +34,9 @@ final-1 (stopped),final (stopped),,,,,,,,DPL-0050: no SLVT fillers for the two S
 final-2,final,4.7,0.0,-19.0,,3,7519.6,53413,own extraction; hold -16.8 ps at SS; cells with taps
 signoff-1,signoff,4.7,0.0,-20.3,,3,7442.7,50776,SIGNOFF FAIL on final-2; misses in runs/signoff_route2.rst
 eco-1 (stopped),eco (stopped),,,,,,,,the router took every net from its guides over the existing wires (1.5 million markers at 60%); stage left out
-place-11,place,,,,,6699.1,42575,RTL of c63f7ca (synthesis 36971 cells); rows kept under the side-gap blockages without taps; buffer_ports on every input and output; cells without taps
+place-11,place,,,,,,6699.1,42575,RTL of c63f7ca (synthesis 36971 cells); rows kept under the side-gap blockages without taps; buffer_ports on every input and output; cells without taps
 cts-16,cts,14.0,0.0,5.0,,,,,20 clock slew buffers; 4250 hold buffers
 grt-5,global_route,4.9,0.0,4.2,0,,7377.1,49843,902 hold buffers on paths from input ports; hold +11.3 ps at SS; TT clock slew worst 91.7 ps with 3 of 9161 pins over 60 ps; cells without taps
+route-3,detail_route,,,,0,2,,49843,grt-5 routed in 71.8 min at 8 threads (peak 27.9 GB); two M3 markers against grid via stacks (one spacing and one short)
+final-3,final,-18.9,-18.9,-6.0,,2,7454.0,52480,own extraction; setup miss from r_ready to a clock gate enable; hold +6.8 ps at SS; cells with taps
+signoff-2,signoff,-19.2,-19.2,-6.1,,2,7377.1,49843,SIGNOFF FAIL on final-3; open: routing drc lvs slack clocks electrical; IR drop 2.72%; clock-pin slew 38.0 ps at TT; records in runs/signoff_route3.rst

@@ -185,7 +185,8 @@ def successors(net, parity, seen):
 def source_port(net):
     """The input port behind a net, through buffers, inverters and clock gates, with its parity."""
     parity = 0
-    for _ in range(64):
+    # Repair may chain many buffers on scan_en: route-3 has 64 in a row on one branch
+    for _ in range(1024):
         origin = driver.get(net)
         if origin is None:
             return None, parity

@@ -9,30 +9,31 @@ A skip selector drops all-zero activation groups and issues two groups a cycle
 into 16 carry-save lanes, and one shared scaler applies the row and vector
 scales. The block is placed flat as `gemv_engine`, with its 12 macros.
 
-<img src="runs/gemv_engine_placed.png" alt="placed gemv_engine" width="240">
+<img src="runs/gemv_engine_routed.png" alt="routed gemv_engine" width="240">
 
-The design is **not signed off**. It is placed on its floorplan with both
-clock trees built and globally routed. Detailed routing, the GDS and the full
-sign-off run are still open (see *Status* below).
+The design is **not signed off**. It has been taken to GDS and through the
+whole sign-off (run `signoff-2` on `route-3`); the misses stand in
+`signoff/pending`, each with its figure (see *Status* below).
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 1.1 GHz (0.909 ns) | WNS +3.4 ps, TNS 0 (global-route parasitics) | `grt-2`, 30902bd |
-| hold at SS and FF | no violation | +15.7 ps at SS, +5.0 ps at FF (global-route parasitics) | `grt-2`, 30902bd |
-| selector loop slack for the ECO | at least 60 ps | 69.3 ps after placement | `place-5`, 30902bd |
-| dense tile, one vector | at most 300 cycles | 288 cycles | bench `+test=workload`, 31e5f5e |
-| tile with half its groups zero | at most 184 cycles | 172 cycles | bench `+test=workload`, 31e5f5e |
-| selection to accumulator update | at most 8 cycles | 6 cycles | `make latency`, f5029f4 |
-| cells | about 48,000 | 44,470 after placement, 50,146 with trees and hold buffers (16 lanes) | `place-5`, `grt-2` |
-| utilization at the floorplan | 56% | 55.9% (58.4% after global routing) | `place-5`, `grt-2` |
-| outline | about 2:3, portrait | core 170.10 × 255.15 µm, die 172.26 × 257.31 µm | `place-3`, 4b58264 |
-| SLVT share | at most 25% of cells | 0.04% (21 cells) | `grt-2`, 30902bd |
-| tree insertion, clk against axi_clk | within 30 ps at SS | 326.6 and 325.9 ps mean | `grt-2`, 30902bd |
-| clock-pin slew | at most 60 ps at TT | not measured at TT; 188.5 ps at SS at the activation SRAM clock pins, 14 pins over 60 ps | `cts-7`, 30902bd |
-| global-route overflow | none | 0 | `grt-2`, 30902bd |
-| static IR drop | at most 3% per rail | not yet run | |
+| core clock, setup at SS | 1.1 GHz (0.909 ns) | WNS -19.2 ps on one endpoint (r_ready to a clock gate enable), extracted | `signoff-2` on `route-3`, b8a6113 |
+| hold at SS and FF | no violation | -6.05 ps at FF on 48 endpoints, extracted | `signoff-2` on `route-3`, b8a6113 |
+| selector loop slack for the ECO | at least 60 ps | 37.5 ps on extracted wires (69.3 ps after placement in `place-5`) | `final-3`, b8a6113 |
+| dense tile, one vector | at most 300 cycles | 288 cycles, RTL and final netlist | bench `+test=workload`, `signoff-1` and `signoff-2` |
+| tile with half its groups zero | at most 184 cycles | 172 cycles, RTL and final netlist | bench `+test=workload`, `signoff-1` and `signoff-2` |
+| selection to accumulator update | at most 8 cycles | 6 cycles | `make latency` on c63f7ca |
+| cells | about 48,000 | 36,959 synthesized, 49,843 placed without taps or fill (16 lanes) | `signoff-2`, b8a6113 |
+| utilization | 56% at the floorplan | 55.9% at the floorplan, 58.8% routed | `place-11`, `signoff-2` |
+| outline | about 2:3, portrait | core 170.10 × 255.15 µm, die 172.26 × 257.31 µm | `signoff-2`, b8a6113 |
+| SLVT share | at most 25% of cells | 0.01% (6 cells) | `make vt-share` on `final-3` |
+| tree insertion, clk against axi_clk | within 30 ps at SS | 337.7 and 346.2 ps mean (cts stage) | `make clock-trees` on `cts-16` |
+| clock-pin slew | at most 60 ps at TT | 38.0 ps | `signoff-2` |
+| static IR drop | at most 3% per rail | 2.72% (19.1 mV) | `signoff-2` |
+| power on the workload | | 111.54 mW, 93.60 mW of it the macros' | `signoff-2` |
+| router markers, DRC | none | 2 router markers, 37 M6.W.2 | `signoff-2` |
 
 The first global route (`grt-1`) missed setup by 122.9 ps on the paths from
 the activation SRAMs' read pins, which lay at the bottom of the macros, to the
@@ -69,24 +70,50 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/gemv_engine.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/gemv_engine.toml --only
+lock,design,bench,coverage,mutants` (coverage at 90% of lines and branches),
 the flow through global placement with its gates (no unconstrained endpoint,
 no constraint that matches nothing, legal macros, every supply pin connected),
-`signoff run --early` on the placed database, and the floorplan and scan check
-together with its demonstration on bad inputs.
+`signoff run --early` on the legalized placement, the floorplan and scan
+check together with its demonstration on bad inputs, and the latency and
+four-state checks on the RTL.
 
-Other targets: `make place` (synthesis to detailed placement, with reports and
+Other targets: `make signoff` (every stage to GDS, the sign-off command, the
+project's own checks and the port trace), `make final` (the routed database,
+DEF and GDS), `make place` (synthesis to detailed placement, with reports and
 a picture under `build/gemv_engine/reports/`), `make trace` (the RTL's port
 trace against the reference model's), `make test-ci-checks` (the CI gates on
 bad inputs). `build/` may be a link to a cache folder; every stage reruns when
 the content of its inputs changes.
 
+## RTL freeze
+
+RTL freeze is declared at commit c63f7ca. The RTL in `rtl/` and the macro
+models in `sim/` stand as they were there, and an RTL change from here on
+needs a reason from a report, a review or a failing test. The last change
+before the freeze came from the first full sign-off run (`signoff-1`): the
+fetch unit stored a bit that is always 1 in a register without reset, which
+synthesis kept as a constant. The layout of `route-3` is built from this RTL.
+
+The outline is fixed with it: core 170.10 × 255.15 µm, die
+172.26 × 257.31 µm (floorplan section of the specification).
+
 ## Status
 
-Open items, each with its figure, are listed in `signoff/pending`, and the run
-table is `runs/runs.csv`. The flow has stages up to GDS (`make final`) and
-`make signoff` runs the sign-off command and the project's own checks, but
-neither has run to the end yet: the first detailed route (on the earlier
-floorplan) converged to nine router markers and was stopped without a
-database, and the fixed floorplan has been taken only through global routing. No routed timing, power, IR
-drop, DRC or LVS figure exists yet. RTL freeze has not been declared.
+The whole flow runs from a clean checkout with `make signoff`: every stage to
+GDS, `signoff run signoff/gemv_engine.toml`, the project's own checks and the
+port trace. Its last run on `route-3` (`signoff-2`) ends in SIGNOFF FAIL. Of
+its failed checks, all but one are pending rows of the earlier state under
+which nothing fails any more, and those rows are now removed. What does fail
+stands in `signoff/pending`, each row with its figure: setup and hold slack,
+port skew of the activation loader's write registers, ten signal pins over
+Liberty's slew limit, two router markers and the short among them, and 37
+M6 width markers in the SRAM grid. `runs/signoff_route2.rst` and
+`runs/signoff_route3.rst` record both sign-off runs; the run table is
+`runs/runs.csv`.
+
+The project's own checks on the final netlist and database: the scan shift
+through all eight chains, the four-state check on the RTL, synthesized and
+final netlists, the SLVT share and the latency check pass. The clock-tree
+check crashed on the routed database (signal 11 after extraction) and
+passes on the tree stage's database; it is listed in `signoff/pending`.
