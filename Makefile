@@ -68,7 +68,7 @@ $(BUILD)/global_place.odb: $(BUILD)/global_place.digest $(BUILD)/floorplan.odb
 global_place: $(BUILD)/global_place.odb
 
 # Repair and legalization
-$(BUILD)/place.digest: $(BUILD)/global_place.digest flow/place.tcl FORCE
+$(BUILD)/place.digest: $(BUILD)/global_place.digest flow/place.tcl flow/fanout_tree.tcl FORCE
 	$(call digest)
 
 $(BUILD)/place.odb: $(BUILD)/place.digest $(BUILD)/global_place.odb
@@ -116,7 +116,7 @@ test-ci-checks: $(BUILD)/global_place.odb
 	done
 
 # Clock trees and repair against them
-$(BUILD)/cts.digest: $(BUILD)/place.digest flow/cts.tcl FORCE
+$(BUILD)/cts.digest: $(BUILD)/place.digest flow/cts.tcl flow/selector_margin.tcl flow/hold_kinds.tcl FORCE
 	$(call digest)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.digest $(BUILD)/place.odb
@@ -125,7 +125,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.digest $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 
 # Global routing and repair on its parasitics
-$(BUILD)/global_route.digest: $(BUILD)/cts.digest flow/global_route.tcl FORCE
+$(BUILD)/global_route.digest: $(BUILD)/cts.digest flow/global_route.tcl flow/selector_margin.tcl flow/hold_kinds.tcl FORCE
 	$(call digest)
 
 $(BUILD)/global_route.odb: $(BUILD)/global_route.digest $(BUILD)/cts.odb

@@ -345,27 +345,31 @@ if {$lvt_wns < 30e-12} {
   set_dont_use $dont_use_cells
 }
 
-# Hold misses before repair, by kind of endpoint
+# Selector loop
+# The pause ECO adds a stall term to the selector's loop, so the base keeps 60 ps there on extracted
+# wires. final-3 read 37.5 ps with the same 30 ps margin as every other path. The loop's registers get
+# 50 ps more setup uncertainty while it is repaired, with SLVT allowed.
+source flow/selector_margin.tcl
+selector_margin_set 50
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+repair_timing -setup -setup_margin 30
+set_dont_use $dont_use_cells
+selector_margin_clear
+report_worst_slack -max -digits 1
+
+# Hold misses before repair, by kind of endpoint and corner
 set stem $build/reports/cts
 file mkdir [file dirname $stem]
 report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded -digits 1 > $stem.hold_before.txt
-set kinds [dict create sram 0 scan_input 0 data 0]
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 20000 -endpoint_path_count 1] {
-  set pin [get_property $path endpoint]
-  set cell [get_property [get_cells -of_objects $pin] ref_name]
-  if {[string match fakeram* $cell]} {
-    dict incr kinds sram
-  } elseif {[get_property $pin lib_pin_name] eq "SI"} {
-    dict incr kinds scan_input
-  } else {
-    dict incr kinds data
-  }
-}
-puts "cts: hold misses before repair: $kinds"
+source flow/hold_kinds.tcl
+hold_kinds "cts: before hold repair" 5
+set buffers_before [llength [get_cells -quiet hold*]]
 
 # Hold at both corners. The SDC already holds 8 ps of uncertainty, so 5 ps more covers the step from
 # estimated to extracted wires. The 15 ps used before cost most of 7,456 buffers.
 repair_timing -hold -hold_margin 5
+puts "cts: [expr {[llength [get_cells -quiet hold*]] - $buffers_before}] hold buffers"
+hold_kinds "cts: after hold repair" 5
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

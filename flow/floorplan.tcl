@@ -89,30 +89,6 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
 
-# Side gaps
-# The gaps between the bank columns and the activation SRAMs have rows (see above) for the clock
-# buffers of W0, W1 and the activation SRAMs. Left open, they also drew the activation loader's
-# write registers, whose clock leaves then ran 100 um down the gaps, where the macro grid's M5
-# straps leave few vertical tracks (grt-3: 98 ps at TT). Hard blockages keep logic out of them,
-# except for a window at the foot of each gap and one level with the W0 and W1 clock pins.
-set gap_top [expr {$core_bottom + $sram_height + 2}]
-set bank_pin_y [expr {$core_bottom + $bank_height}]
-# Their edges fall on row edges: a row that a blockage covers only in part keeps its endcaps, which
-# the legalizer's check then fails (DPL-0004, place-9).
-set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
-proc row_edge {y direction} {
-  set rows [expr {($y - $::core_bottom) / $::row_height}]
-  set rows [expr {$direction eq "up" ? ceil($rows - 1e-6) : floor($rows + 1e-6)}]
-  return [expr {$::core_bottom + $rows * $::row_height}]
-}
-set side_blockages {}
-foreach {gap_left gap_right} [list [expr {$core_left + $bank_width}] $cluster_left \
-    [expr {$cluster_left + $cluster_width}] [expr {$core_right - $bank_width}]] {
-  lappend side_blockages [list $gap_left [row_edge [expr {$core_bottom + 2.16}] up] $gap_right [row_edge [expr {$bank_pin_y - 2.5}] down]]
-  lappend side_blockages [list $gap_left [row_edge [expr {$bank_pin_y + 2.5}] up] $gap_right [row_edge $gap_top up]]
-}
-foreach region $side_blockages { create_blockage -region $region }
-
 # Rows, halos and taps
 # Cutting rows 2 um around every macro gives the halo on each side that faces cells. Rows left
 # shorter than 5 um, such as those in the pin channels, are dropped. The 9.4 um gaps between the
@@ -124,25 +100,75 @@ tapcell -distance 25 \
   -halo_width_x 2 -halo_width_y 2 \
   -row_min_width 5
 
-# tapcell does not cut rows at blockages, and taps and endcaps left under the side-gap blockages
-# fail the legalizer's check (DPL-0004, place-8), so they are taken out here. The rows stay: the
-# grid's M7 straps follow the rows, and with the rows gone the window rows were islands that no
-# strap reached (signoff grid and ir checks on route-2: 1,086 VDD and 694 VSS pins cut off).
+# Side gaps
+# The gaps between the bank columns and the activation SRAMs have rows (see above) for the clock
+# buffers of W0, W1 and the activation SRAMs. Left open, they also drew the activation loader's
+# write registers, whose clock leaves then ran 100 um down the gaps, where the macro grid's M5
+# straps leave few vertical tracks (grt-3: 98 ps at TT). Hard blockages keep logic out of them,
+# except for a window at the foot of each gap and one level with the W0 and W1 clock pins. The rows
+# stay, since the grid's M7 straps reach the window rows through them (route-2).
+set gap_top [expr {$core_bottom + $sram_height + 2}]
+set bank_pin_y [expr {$core_bottom + $bank_height}]
+# Their edges fall on row edges: a row that a blockage covers only in part keeps its endcaps, which
+# the legalizer's check then fails (DPL-0004, place-9).
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+proc row_edge {y direction} {
+  set rows [expr {($y - $::core_bottom) / $::row_height}]
+  set rows [expr {$direction eq "up" ? ceil($rows - 1e-6) : floor($rows + 1e-6)}]
+  return [expr {$::core_bottom + $rows * $::row_height}]
+}
+# They stop short of the endcaps at both ends of each row. With the endcaps taken out, 6.9% of
+# the rows lay over 30 um from a tap (signoff --early on place-8); taps inside a hard blockage fail
+# the legalizer's check (DPL-0004).
+proc row_span {x0 x1} {
+  set left ""
+  set right ""
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < round($x0 * $::dbu) || [$box xMax] > round($x1 * $::dbu)} continue
+    if {$left eq "" || [$box xMin] < $left} { set left [$box xMin] }
+    if {$right eq "" || [$box xMax] > $right} { set right [$box xMax] }
+  }
+  if {$left eq ""} { error "floorplan: no rows between $x0 and $x1 um" }
+  return [list [expr {$left / double($::dbu)}] [expr {$right / double($::dbu)}]]
+}
+set tap_width [expr {[[$db findMaster TAPCELL_ASAP7_75t_L] getWidth] / double($dbu)}]
+set side_blockages {}
+set window_blockages {}
+foreach {gap_left gap_right} [list [expr {$core_left + $bank_width}] $cluster_left \
+    [expr {$cluster_left + $cluster_width}] [expr {$core_right - $bank_width}]] {
+  lassign [row_span $gap_left $gap_right] row_left row_right
+  set x0 [expr {$row_left + $tap_width}]
+  set x1 [expr {$row_right - $tap_width}]
+  lappend side_blockages [list $x0 [row_edge [expr {$core_bottom + 2.16}] up] $x1 [row_edge [expr {$bank_pin_y - 2.5}] down]]
+  lappend side_blockages [list $x0 [row_edge [expr {$bank_pin_y + 2.5}] up] $x1 [row_edge $gap_top up]]
+  lappend window_blockages [list $x0 $core_bottom $x1 [row_edge [expr {$core_bottom + 2.16}] up]]
+  lappend window_blockages [list $x0 [row_edge [expr {$bank_pin_y - 2.5}] down] $x1 [row_edge [expr {$bank_pin_y + 2.5}] up]]
+}
+foreach region $side_blockages { create_blockage -region $region }
+
+# The windows are soft. Timing-driven placement put 14 of the activation loader's write registers in
+# the window beside the W0 clock pin, 150 um from their a_data pins, and their clock leaf then took
+# four slew buffers in a row (port skew 101.4 ps at SS, signoff-2). Global placement now stays out,
+# and the legalizer still puts the clock buffers there.
+foreach region $window_blockages { create_blockage -region $region -soft }
+
+# Any tap that tapcell put inside a blockage goes, since the endcaps already tap these short rows
 set removed_taps 0
 foreach inst [$block getInsts] {
   if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
   set cell [$inst getBBox]
   foreach region $side_blockages {
     lassign $region x0 y0 x1 y1
-    if {[$cell xMin] >= round($x0 * $dbu) - 1 && [$cell xMax] <= round($x1 * $dbu) + 1 &&
-        [$cell yMin] >= round($y0 * $dbu) - 1 && [$cell yMax] <= round($y1 * $dbu) + 1} {
+    if {[$cell xMax] > round($x0 * $dbu) && [$cell xMin] < round($x1 * $dbu) &&
+        [$cell yMax] > round($y0 * $dbu) && [$cell yMin] < round($y1 * $dbu)} {
       odb::dbInst_destroy $inst
       incr removed_taps
       break
     }
   }
 }
-puts "floorplan: $removed_taps taps and endcaps taken out under the side-gap blockages"
+puts "floorplan: $removed_taps taps taken out of the side-gap blockages"
 
 # Channel mouths
 # The placer packs cells against the north ends of the pin channels, where 270 wires of each pair

@@ -27,7 +27,20 @@ report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_c
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 20 -skip_last_gasp
+
+# The selector loop keeps its 50 ps over the other paths, as at the tree stage
+source flow/selector_margin.tcl
+selector_margin_set 50
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+repair_timing -setup -setup_margin 20 -skip_last_gasp
+set_dont_use $dont_use_cells
+selector_margin_clear
+
+source flow/hold_kinds.tcl
+hold_kinds "global_route: before hold repair" 5
+set buffers_before [llength [get_cells -quiet hold*]]
 repair_timing -hold -hold_margin 5
+puts "global_route: [expr {[llength [get_cells -quiet hold*]] - $buffers_before}] hold buffers"
 
 # Hold from the input ports
 # On extracted wires, paths from input ports to registers behind a clock slew buffer came out up
@@ -35,12 +48,20 @@ repair_timing -hold -hold_margin 5
 # FF, +4.8 ps here). Each such endpoint under 25 ps at FF gets a BUFx2 in front of it, up to
 # three in a row.
 set port_hold_buffers 0
+set port_hold_skipped 0
 for {set pass 1} {$pass <= 3} {incr pass} {
   set endpoints {}
   foreach path [find_timing_paths -from [all_inputs] -path_delay min -corner fast -slack_max 25 \
       -group_path_count 1000 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     if {[$pin is_top_level_port]} continue
+    # A buffer costs about 20 ps of setup at SS. r_ready took one on its way to a clock gate enable
+    # and missed setup by 19.2 ps (signoff-2), so an endpoint with less than 60 ps is left to the ECO.
+    set setup_paths [find_timing_paths -to $pin -path_delay max -corner slow]
+    if {[llength $setup_paths] && [get_property [lindex $setup_paths 0] slack] < 60} {
+      incr port_hold_skipped
+      continue
+    }
     lappend endpoints $pin
   }
   if {![llength $endpoints]} break
@@ -54,7 +75,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   estimate_parasitics -global_routing
   sta::worst_slack_cmd max
 }
-puts "global_route: $port_hold_buffers hold buffers on paths from input ports"
+puts "global_route: $port_hold_buffers hold buffers on paths from input ports, $port_hold_skipped endpoints left for their setup"
+hold_kinds "global_route: after hold repair" 5
 
 global_route -start_incremental
 # Up to 60 um, as in placement: buffers put in by script may stand over a macro

@@ -12,6 +12,14 @@ set_dont_use $dont_use_cells
 # A buffer at every port that switches, as sign-off's electrical check wants (route-2: 72 ports met
 # logic directly). The clock ports get theirs with the trees.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+# scan_en and test_mode reach every scan flop and clock gate. Left to repair_design, scan_en's net
+# became a chain of 64 buffers (place-8), so both get a three-level tree of their own first.
+source flow/fanout_tree.tcl
+fanout_tree scan_en
+fanout_tree test_mode
+global_connect
+
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 60 -skip_last_gasp
@@ -22,6 +30,11 @@ global_connect
 detailed_placement -max_displacement {60 60}
 optimize_mirroring
 check_placement -verbose
+
+# Scan port arrivals at SS, which no mode times: shift holds both ports by case analysis
+foreach port {scan_en test_mode} {
+  report_checks -unconstrained -from [get_ports $port] -path_delay max -corner slow -format end -digits 1
+}
 
 write_db $build/place.odb
 write_verilog $build/place.v

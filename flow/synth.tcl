@@ -32,6 +32,10 @@ synth -flatten -top $top -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lc
 opt_clean -purge
 
 # Clock gates from register enables. SE is tied low here and joined to scan_en at the floorplan.
+# The result buffer's data registers load on r_ready, which arrives 500 ps into the cycle. A clock
+# gate's enable is timed against its own clock, about 90 ps ahead of the registers, and the gate in
+# front of r_data missed setup by 19.2 ps at SS (signoff-2). Those registers keep a mux instead.
+dffunmap -ce-only w:r_data w:result_buffer.data_second %u %ci1:+\[Q\]
 clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size 4
 
 # Registers keep their RTL names, which keeps equivalence quick

@@ -87,3 +87,10 @@ max = 300
 [[goal]]
 figure = "bench_sparse_tile_cycles"
 max = 184
+
+# Outline, fixed at RTL freeze: a 2:3 portrait at 56% utilization at the floorplan
+# (die 172.26 x 257.31 um)
+[[goal]]
+figure = "die_area_um2"
+min = 44300
+max = 44350
