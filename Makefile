@@ -173,7 +173,7 @@ SIGNOFF_OUT := build/signoff
 signoff: final
 	status=0; \
 	signoff run signoff/gemv_engine.toml -j 8 --out $(SIGNOFF_OUT)/gemv_engine || status=1; \
-	$(MAKE) own-checks trace || status=1; \
+	$(MAKE) -k own-checks trace || status=1; \
 	exit $$status
 
 ci: ci-function ci-flow ci-early test-floorplan-check latency reset-x-rtl

@@ -94,18 +94,28 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set spef build/checks/clocks/[file rootname [file tail $path]]_$corner.spef
-  file mkdir [file dirname $spef]
-  write_spef $spef
-  read_spef $spef
-  set wires "extracted from the routing"
+  # A routed database is timed on the SPEF that the flow extracted from it, never on estimates
+  set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "[file rootname $path].spef"}]
+  if {![file exists $spef]} {
+    puts "CLOCKS FAIL no SPEF $spef for the routed database $path"
+    exit 1
+  }
+  tee -variable spef_log -quiet [list read_spef $spef]
+  set unmatched [regexp -all -line -inline {^\[WARNING STA-.*$} $spef_log]
+  if {[llength $unmatched]} {
+    puts "CLOCKS FAIL $spef does not match $path: [llength $unmatched] warnings, the first [lindex $unmatched 0]"
+    exit 1
+  }
+  set wires "extracted, from $spef"
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   set wires "estimated from placement, clock wires as M5"
 }
+
+# get_property on a pin crashes the timer while it has no graph, and read_spef builds none, so the
+# timing is updated first
+sta::find_timing
 puts "clocks: $corner, $path, wires $wires, largest clock net fanout $widest"
 
 # Arrival of the rising edge at each sink

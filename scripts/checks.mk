@@ -11,23 +11,28 @@ CHECK_IVERILOG := iverilog -g2012 -I scripts
 CHECK_MACROS := sim/fakeram7_64x256.v sim/fakeram_256x128.v
 CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') $(CHECK_MACROS)
 
-# Inputs. The checks never build them: a missing one fails its check.
+# Inputs. The checks never build them: a missing one fails its check. A routed database in
+# CLOCK_DBS is timed on the SPEF of the same name beside it.
 SCAN_NETLIST ?= $(BUILD)/final.v
 X_NETLISTS ?= $(BUILD)/synth.v $(BUILD)/final.v
 VT_DB ?= $(BUILD)/final.odb
 CLOCK_DBS ?= $(BUILD)/cts.odb $(BUILD)/final.odb
+SELECTOR_DB ?= $(BUILD)/final.odb
+SELECTOR_SPEF ?= $(BUILD)/final.spef
 
-# Good inputs that the bad cases are made from. All but the clock tree case exist once the
-# flow has reached global placement.
+# Good inputs that the bad cases are made from. All but the clock tree and selector cases exist
+# once the flow has reached global placement.
 SCAN_BAD_BASE ?= $(CHECKS)/netlists/global_place.v
 VT_BAD_BASE ?= $(BUILD)/global_place.odb
 IDEAL_CLOCK_DB ?= $(BUILD)/global_place.odb
 CLOCK_BAD_BASE ?= $(BUILD)/cts.odb
+ROUTED_CLOCK_DB ?= $(BUILD)/final.odb
 
-.PHONY: own-checks latency reset-x scan-shift vt-share clock-trees clock-trees-ff
+.PHONY: own-checks latency reset-x scan-shift vt-share clock-trees clock-trees-ff selector-loop
 .PHONY: test-own-checks test-latency-check test-x-check test-scan-check test-vt-check test-clock-check
+.PHONY: test-selector-check
 
-own-checks: latency reset-x scan-shift vt-share clock-trees
+own-checks: latency reset-x scan-shift vt-share clock-trees selector-loop
 
 # Icarus bench: compile, then run against its verdict line
 #   $(call icarus_check,pass|fail,TAG,FOLDER,TOP,SOURCES,SECONDS)
@@ -92,13 +97,18 @@ clock-tree-ss-%:
 clock-tree-ff-%:
 	$(call clock_check,FF,$*)
 
+# Setup slack of the selector loop at SS, kept for the ECO
+selector-loop:
+	$(CHECK_RUN) pass SELECTOR $(CHECKS)/selector/selector.log 900 \
+	  env DB=$(SELECTOR_DB) SPEF=$(SELECTOR_SPEF) $(CHECK_OPENROAD) scripts/check_selector_loop.tcl
+
 # Every check above must fail on a bad input, and for the reason the case was made for
 #   $(call expect_text,TEXT,LOG)
 define expect_text
 	@grep -q "$(1)" $(2) || { echo "check: $(2) does not give the expected reason \"$(1)\""; exit 1; }
 endef
 
-test-own-checks: test-latency-check test-x-check test-scan-check test-vt-check test-clock-check
+test-own-checks: test-latency-check test-x-check test-scan-check test-vt-check test-clock-check test-selector-check
 
 test-latency-check:
 	python3 tests/cases/make_bad_rtl.py slow_lanes $(CHECKS)/cases
@@ -132,8 +142,18 @@ test-clock-check:
 	$(CHECK_RUN) fail CLOCKS $(CHECKS)/cases/ideal_clocks.log 300 \
 	  env DB=$(IDEAL_CLOCK_DB) CORNER=SS $(CHECK_OPENROAD) scripts/check_clock_trees.tcl
 	$(call expect_text,no clock tree in,$(CHECKS)/cases/ideal_clocks.log)
+	$(CHECK_RUN) fail CLOCKS $(CHECKS)/cases/no_spef.log 300 \
+	  env DB=$(ROUTED_CLOCK_DB) SPEF=$(CHECKS)/cases/no_such.spef CORNER=SS $(CHECK_OPENROAD) scripts/check_clock_trees.tcl
+	$(call expect_text,no SPEF,$(CHECKS)/cases/no_spef.log)
 	DB=$(CLOCK_BAD_BASE) BAD=$(CHECKS)/cases/late_axi_tree.odb $(CHECK_OPENROAD) tests/cases/late_axi_tree.tcl > $(CHECKS)/cases/late_axi_tree_make.log 2>&1 \
 	  || { tail -5 $(CHECKS)/cases/late_axi_tree_make.log; exit 1; }
 	$(CHECK_RUN) fail CLOCKS $(CHECKS)/cases/late_axi_tree.log 900 \
 	  env DB=$(CHECKS)/cases/late_axi_tree.odb CORNER=SS $(CHECK_OPENROAD) scripts/check_clock_trees.tcl
 	$(call expect_text,differ by,$(CHECKS)/cases/late_axi_tree.log)
+
+test-selector-check:
+	@mkdir -p $(CHECKS)/cases
+	python3 tests/cases/long_selector_wires.py $(SELECTOR_SPEF) $(CHECKS)/cases/long_selector_wires.spef
+	$(CHECK_RUN) fail SELECTOR $(CHECKS)/cases/long_selector_wires.log 900 \
+	  env DB=$(SELECTOR_DB) SPEF=$(CHECKS)/cases/long_selector_wires.spef $(CHECK_OPENROAD) scripts/check_selector_loop.tcl
+	$(call expect_text,selector loop has -,$(CHECKS)/cases/long_selector_wires.log)

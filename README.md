@@ -21,7 +21,7 @@ whole sign-off (run `signoff-2` on `route-3`); the misses stand in
 |---|---|---|---|
 | core clock, setup at SS | 1.1 GHz (0.909 ns) | WNS -19.2 ps on one endpoint (r_ready to a clock gate enable), extracted | `signoff-2` on `route-3`, b8a6113 |
 | hold at SS and FF | no violation | -6.05 ps at FF on 48 endpoints, extracted | `signoff-2` on `route-3`, b8a6113 |
-| selector loop slack for the ECO | at least 60 ps | 37.5 ps on extracted wires (69.3 ps after placement in `place-5`) | `final-3`, b8a6113 |
+| selector loop slack for the ECO | at least 60 ps | 37.5 ps on extracted wires (69.3 ps after placement in `place-5`) | `make selector-loop` on `final-3` |
 | dense tile, one vector | at most 300 cycles | 288 cycles, RTL and final netlist | bench `+test=workload`, `signoff-1` and `signoff-2` |
 | tile with half its groups zero | at most 184 cycles | 172 cycles, RTL and final netlist | bench `+test=workload`, `signoff-1` and `signoff-2` |
 | selection to accumulator update | at most 8 cycles | 6 cycles | `make latency` on c63f7ca |
@@ -29,7 +29,7 @@ whole sign-off (run `signoff-2` on `route-3`); the misses stand in
 | utilization | 56% at the floorplan | 55.9% at the floorplan, 58.8% routed | `place-11`, `signoff-2` |
 | outline | about 2:3, portrait | core 170.10 × 255.15 µm, die 172.26 × 257.31 µm | `signoff-2`, b8a6113 |
 | SLVT share | at most 25% of cells | 0.01% (6 cells) | `make vt-share` on `final-3` |
-| tree insertion, clk against axi_clk | within 30 ps at SS | 337.7 and 346.2 ps mean (cts stage) | `make clock-trees` on `cts-16` |
+| tree insertion, clk against axi_clk | within 30 ps at SS | 315.9 and 337.3 ps mean, 21.4 ps apart, on extracted wires | `make clock-trees` on `final-3` |
 | clock-pin slew | at most 60 ps at TT | 38.0 ps | `signoff-2` |
 | static IR drop | at most 3% per rail | 2.72% (19.1 mV) | `signoff-2` |
 | power on the workload | | 111.54 mW, 93.60 mW of it the macros' | `signoff-2` |
@@ -114,6 +114,10 @@ M6 width markers in the SRAM grid. `runs/signoff_route2.rst` and
 
 The project's own checks on the final netlist and database: the scan shift
 through all eight chains, the four-state check on the RTL, synthesized and
-final netlists, the SLVT share and the latency check pass. The clock-tree
-check crashed on the routed database (signal 11 after extraction) and
-passes on the tree stage's database; it is listed in `signoff/pending`.
+final netlists, the SLVT share, the latency check and the clock-tree check
+pass. The clock trees are judged on the routed database with the SPEF that
+the flow extracted from it. On `final-3`, clk and axi_clk arrive at 315.9 and
+337.3 ps on average at SS, 21.4 ps apart, with 151.5 and 12.7 ps of skew
+across their registers. The selector loop check fails, because the loop keeps 37.5 ps of
+setup slack at SS against the 60 ps that the ECO needs. That miss stands in
+`signoff/pending`.
