@@ -385,7 +385,11 @@ Units
      - wrappers of ``fakeram7_64x256`` and ``fakeram_256x128``
 
 Clock gates are inferred by synthesis from register enables and mapped to the
-kit's ICG cell, with its test enable on ``scan_en``.
+kit's ICG cell, with its test enable on ``scan_en``. The result buffer's data
+registers (``r_data`` and the second entry) are the exception. They load on
+``r_ready``, which arrives 500 ps into the cycle, and a clock gate's enable is
+timed against the gate's own clock, about 90 ps ahead of the registers, so
+these registers keep a mux in front of each flop.
 
 Memories
 --------
@@ -473,6 +477,9 @@ clock pin, at the south end of its row-less pin channel, is driven from about
 20 µm away, and the W0 and W1 clock pins from beside them. Without the
 blockages, registers of the activation loader moved into the gaps and their
 clock leaves broke the clock-pin slew limit (run record *Clock-pin slew*).
+The windows carry soft blockages, which keep global placement out and let the
+legalizer place the clock buffers there. The rows in the gaps keep their
+endcaps, which are their taps, and the hard blockages stop short of them.
 
 Pins are placed by edge. The weight and activation streams enter the west edge
 above the west bank column, the result stream leaves the east edge above the
@@ -492,6 +499,11 @@ and M9 at a 20 µm pitch, with the block's supply pins on M9. Thin M7 straps
 (0.544 µm) join the rails to M8, because a rail under an M8 strap of the other
 net has no other way up. Each macro's M4 supply pins are reached by an M5 macro
 grid, joined to M8. Signals are routed on M2 to M7.
+
+The via stacks are kept narrow. A stack from M2 to M7 has three columns of
+cuts, so its pads on M3 to M6 are 0.18 µm wide and leave the tracks beside
+them to signals. A stack from the macro grid's M5 straps to M8 has seven rows
+of cuts, so its M6 pads stay under the 0.64 µm width limit of that layer.
 
 The static drop must stay under 3% of the supply on each rail. For this
 analysis each 64x256 macro draws 5 mW and each 256x128 macro 4 mW, so the

@@ -140,6 +140,20 @@ proc chain_to {first master name x y} {
   return [$buffer findITerm A]
 }
 
+# A tap buffer stands beside the driver of the tree net that an SRAM hangs on, so that the net sees
+# one pin close by and the long wire to the SRAM is the tap's own. Hung on directly, the SRAM feeds
+# broke the slew limit on five leaves of the clock gates' tree, whose slew buffers then made those
+# gates' registers up to 100 ps late (cts-17).
+proc hang_tap {tap_input net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] dx dy
+      [$tap_input getInst] setLocation $dx $dy
+    }
+  }
+  $tap_input connect $net
+}
+
 set sram_buffers {}
 set sram_feeds {}
 foreach pin $sram_clock_pins {
@@ -164,7 +178,8 @@ foreach pin $sram_clock_pins {
     set first [chain_to $first BUFx12f_ASAP7_75t_L ${name}_feed $buffer_x $feed_y]
   }
   lassign [[$first getInst] getLocation] fx fy
-  $first connect [tree_net_for $candidates $fx $fy $target]
+  set first [chain_to $first BUFx12f_ASAP7_75t_L ${name}_tap $fx $fy]
+  hang_tap $first [tree_net_for $candidates $fx $fy $target]
   lappend sram_buffers $buffer
   lappend sram_feeds $first
 }
@@ -177,9 +192,12 @@ sta::worst_slack_cmd max
 foreach pin $sram_clock_pins first $sram_feeds {
   set miss [expr {[clock_arrival_at [[$pin getInst] getName]/clk clk] - ($register_mean - 70)}]
   if {$miss < 50} continue
-  lassign [[$first getInst] getLocation] fx fy
+  foreach iterm [[[[$first getInst] findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} { set feed $iterm }
+  }
+  lassign [[$feed getInst] getLocation] fx fy
   $first disconnect
-  $first connect [tree_net_for $candidates $fx $fy [expr {$target - $miss}]]
+  hang_tap $first [tree_net_for $candidates $fx $fy [expr {$target - $miss}]]
 }
 estimate_parasitics -placement
 sta::worst_slack_cmd max
@@ -213,8 +231,8 @@ estimate_parasitics -placement
 # wire-bound pin, but the router's detours add more: leaf inputs read 60 to 73 ps here at SS and
 # 63 to 68 ps at TT after global routing (grt-3). Every clock pin over 55 ps at SS is treated,
 # a net at a time:
-# - where one or two pins are over, or at most half the net's loads, they get a BUFx12f of their
-#   own, halfway between the driver and them;
+# - where one or two pins are over, or at most half the net's loads, each gets a BUFx12f of its
+#   own, halfway between the driver and it;
 # - on any other net, the farther half of the pins over get a BUFx12f among them.
 # In cts-13 a lone pin over on a net of two loads took the second rule, so its buffer stood beside
 # it and the long wire stayed in front: four passes stacked four buffers at the clk root.
@@ -285,10 +303,15 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     } else {
       lassign [$driver getAvgXY] - dx dy
     }
+    # Each pin gets a buffer of its own here. In cts-17 an SRAM feed 90 um south of the driver and a
+    # leaf 70 um north of it shared one, which stood beside the driver, and four passes stacked
+    # four buffers there: the leaf's 304 registers came 70 ps late and hold repair ran out of buffers.
     if {[llength $iterms] <= 2 || 2 * [llength $iterms] <= $loads} {
-      lassign [centroid $iterms] cx cy
-      isolate_clock_pins $iterms [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}]
-      incr slew_buffers
+      foreach iterm $iterms {
+        lassign [$iterm getAvgXY] - px py
+        isolate_clock_pins [list $iterm] [expr {($dx + $px) / 2}] [expr {($dy + $py) / 2}]
+        incr slew_buffers
+      }
       continue
     }
     set by_distance {}
@@ -309,6 +332,66 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   sta::worst_slack_cmd max
 }
 puts "cts: $slew_buffers clock slew buffers, [llength [clock_input_pins_over $clock_slew_limit]] clock pins still over $clock_slew_limit ps at SS"
+
+# Free and gated registers
+# The tree builder times the free registers' own tree against the clock gates' inputs, not against the
+# registers behind the gates. Those came out up to 120 ps later than the free ones at FF, and hold
+# repair ran out of buffers on the scan paths between the two (cts-17 and cts-18, RSZ-0060 at 9,445
+# buffers). Buffers in front of the free registers' root bring the two means within 10 ps at SS.
+proc register_groups {} {
+  set block [ord::get_db_block]
+  set free {}
+  set gated {}
+  set pending [list [list [[$block findBTerm clk] getNet] 0]]
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net behind_gate
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        lappend pending [list [[$inst findITerm GCLK] getNet] 1]
+      } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+        lappend pending [list [[$inst findITerm Y] getNet] $behind_gate]
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        if {$behind_gate} { lappend gated [$iterm getName] } else { lappend free [$iterm getName] }
+      }
+    }
+  }
+  return [list $free $gated]
+}
+proc mean_arrival {pin_names} {
+  set sum 0.0
+  foreach name $pin_names { set sum [expr {$sum + [clock_arrival_at $name clk]}] }
+  return [expr {$sum / [llength $pin_names]}]
+}
+set free_root [$block findNet clk_regs]
+if {$free_root eq "NULL"} { error "cts: the tree builder made no clk_regs net for the free registers" }
+foreach iterm [$free_root getITerms] {
+  if {[$iterm isOutputSignal]} { set free_root_buffer [$iterm getInst] }
+}
+lassign [register_groups] free_pins gated_pins
+for {set added 0} {1} {incr added} {
+  sta::worst_slack_cmd max
+  set gap [expr {[mean_arrival $gated_pins] - [mean_arrival $free_pins]}]
+  puts [format "cts: %d free and %d gated registers, gated %.1f ps later at SS" [llength $free_pins] [llength $gated_pins] $gap]
+  if {$gap <= 10} break
+  if {$added >= 16} { error "cts: free registers still [format %.1f $gap] ps early after 16 buffers" }
+  set cell [expr {$gap > 25 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+  lassign [$free_root_buffer getLocation] bx by
+  insert_buffer -load_pins [list [sta::find_pin [$free_root_buffer getName]/A]] -buffer_cell $cell \
+    -buffer_name free_clock_delay_$added
+  foreach iterm [[[$free_root_buffer findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setLocation $bx $by
+      [$iterm getInst] setPlacementStatus PLACED
+      [$iterm getNet] setSigType CLOCK
+    }
+  }
+  estimate_parasitics -placement
+}
 
 # Tree matching
 # The axi_clk tree is smaller, so it is shorter. Buffers on the root of the shorter tree bring the
@@ -367,7 +450,7 @@ set buffers_before [llength [get_cells -quiet hold*]]
 
 # Hold at both corners. The SDC already holds 8 ps of uncertainty, so 5 ps more covers the step from
 # estimated to extracted wires. The 15 ps used before cost most of 7,456 buffers.
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 puts "cts: [expr {[llength [get_cells -quiet hold*]] - $buffers_before}] hold buffers"
 hold_kinds "cts: after hold repair" 5
 report_worst_slack -max -digits 1
