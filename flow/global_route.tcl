@@ -48,18 +48,22 @@ puts "global_route: [expr {[llength [get_cells -quiet hold*]] - $buffers_before}
 # FF, +4.8 ps here). Each such endpoint under 25 ps at FF gets a BUFx2 in front of it, up to
 # three in a row.
 set port_hold_buffers 0
-set port_hold_skipped 0
+set port_hold_skipped {}
 for {set pass 1} {$pass <= 3} {incr pass} {
-  set endpoints {}
+  set candidates {}
   foreach path [find_timing_paths -from [all_inputs] -path_delay min -corner fast -slack_max 25 \
       -group_path_count 1000 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
-    if {[$pin is_top_level_port]} continue
-    # A buffer costs about 20 ps of setup at SS. r_ready took one on its way to a clock gate enable
-    # and missed setup by 19.2 ps (signoff-2), so an endpoint with less than 60 ps is left to the ECO.
+    if {![$pin is_top_level_port]} { lappend candidates $pin }
+  }
+  # A buffer costs about 20 ps of setup at SS. r_ready took one on its way to a clock gate enable
+  # and missed setup by 19.2 ps (signoff-2), so an endpoint with less than 60 ps is left to the ECO.
+  # Paths found earlier are freed by the next search, so the endpoints are listed first.
+  set endpoints {}
+  foreach pin $candidates {
     set setup_paths [find_timing_paths -to $pin -path_delay max -corner slow]
     if {[llength $setup_paths] && [get_property [lindex $setup_paths 0] slack] < 60} {
-      incr port_hold_skipped
+      dict set port_hold_skipped [get_full_name $pin] 1
       continue
     }
     lappend endpoints $pin
@@ -75,7 +79,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   estimate_parasitics -global_routing
   sta::worst_slack_cmd max
 }
-puts "global_route: $port_hold_buffers hold buffers on paths from input ports, $port_hold_skipped endpoints left for their setup"
+puts "global_route: $port_hold_buffers hold buffers on paths from input ports, [dict size $port_hold_skipped] endpoints left for their setup"
 hold_kinds "global_route: after hold repair" 5
 
 global_route -start_incremental

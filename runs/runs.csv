@@ -40,3 +40,8 @@ grt-5,global_route,4.9,0.0,4.2,0,,7377.1,49843,902 hold buffers on paths from in
 route-3,detail_route,,,,0,2,,49843,grt-5 routed in 71.8 min at 8 threads (peak 27.9 GB); two M3 markers against grid via stacks (one spacing and one short)
 final-3,final,-18.9,-18.9,-6.0,,2,7454.0,52480,own extraction; setup miss from r_ready to a clock gate enable; hold +6.8 ps at SS; cells with taps
 signoff-2,signoff,-19.2,-19.2,-6.1,,2,7377.1,49843,SIGNOFF FAIL on final-3; open: routing drc lvs slack clocks electrical; IR drop 2.72%; clock-pin slew 38.0 ps at TT; records in runs/signoff_route3.rst
+place-12,place,59.0,0.0,-7.7,0,,6723.7,46159,"RTL c63f7ca, r_data and data_second without clock gate (synthesis 37,110 cells); taps kept in the side-gap rows (signoff --early placement passes); soft windows; scan_en tree of 374 leaf, 30 branch and 6 trunk buffers after 174 placement buffers taken off, worst SE arrival 452.2 ps at SS; selector loop 66.8 ps"
+cts-17 (stopped),cts,,,,,,,,"hold repair stopped at 9,447 buffers (RSZ-0060), hold WNS -147.6 ps at FF before repair: four slew buffers stacked in front of one leaf of the clock gates' tree"
+cts-18 (stopped),cts,,,,,,,,"one slew buffer per pin; still RSZ-0060 at 9,445 buffers, hold WNS -118.6 ps before repair: SRAM feeds hung on the clock gates' leaves"
+cts-19,cts,13.7,,5.0,,,,,"SRAM feeds on tap buffers; free registers 16.8 ps early, two buffers bring them to -5.9 ps; 13 clock slew buffers; hold endpoints under 5 ps before repair at FF: scan input 1616, data 386, port 400, SRAM 10; 4624 hold buffers"
+grt-6,global_route,-10.5,-10.5,5.0,0,,,,"63 hold buffers; 835 port hold buffers, none skipped for setup; setup miss r_valid from r_ready; TT clock slew worst 72.4 ps at act_store.activation[2] clock pin, 1 of 9152 over 60 ps"
