@@ -11,7 +11,7 @@ LOGS := $(BUILD)/logs
 OPENROAD := openroad -no_init -exit
 RTL := $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*.sv; fi)
 
-.PHONY: all synth synth-units floorplan global_place place cts global_route route final signoff ci ci-function ci-early ci-flow check-floorplan test-floorplan-check test-ci-checks clean FORCE
+.PHONY: all synth synth-units floorplan global_place place cts global_route route eco final signoff ci ci-function ci-early ci-flow check-floorplan test-floorplan-check test-ci-checks clean FORCE
 all: place
 
 # Each stage reruns when the digest of its inputs changes. The digest file is replaced only then,
@@ -149,18 +149,30 @@ $(BUILD)/route.odb: $(BUILD)/route.digest $(BUILD)/global_route.odb
 
 route: $(BUILD)/route.odb
 
-# Filler, the final database, DEF and GDS
-$(BUILD)/final.digest: $(BUILD)/route.digest flow/final.tcl flow/stream_gds.py FORCE
+# Threshold swaps on extracted wires. Extraction runs in a session of its own, because it rewrites
+# the wires that the repair session writes back.
+$(BUILD)/eco.digest: $(BUILD)/route.digest flow/extract.tcl flow/eco.tcl flow/rvt_views.tcl FORCE
 	$(call digest)
 
-$(BUILD)/final.odb: $(BUILD)/final.digest $(BUILD)/route.odb
+$(BUILD)/eco.odb: $(BUILD)/eco.digest $(BUILD)/route.odb
+	DB=$(BUILD)/route.odb SPEF=$(BUILD)/route.spef $(OPENROAD) flow/extract.tcl > $(LOGS)/extract_route.log
+	$(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log
+	@grep "^eco:" $(LOGS)/eco.log
+
+eco: $(BUILD)/eco.odb
+
+# Filler, the final database, DEF and GDS
+$(BUILD)/final.digest: $(BUILD)/eco.digest flow/final.tcl flow/stream_gds.py FORCE
+	$(call digest)
+
+$(BUILD)/final.odb: $(BUILD)/final.digest $(BUILD)/eco.odb
 	$(OPENROAD) flow/final.tcl > $(LOGS)/final.log
 
 $(BUILD)/final.gds: $(BUILD)/final.odb
 	$(PYTHON_EXE) flow/stream_gds.py gemv_engine $(BUILD)/final.def $@ > $(LOGS)/stream_gds.log
 
 # Timing on extracted wires, clock figures, cells and a picture
-$(BUILD)/reports/final.summary.txt: $(BUILD)/final.odb flow/report_final.tcl constraints/gemv_engine_func.sdc
+$(BUILD)/reports/final.summary.txt: $(BUILD)/final.odb flow/report_final.tcl flow/rvt_views.tcl constraints/gemv_engine_func.sdc
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/report_final.tcl > $(LOGS)/report_final.log
 	@cat $@
 

@@ -1,11 +1,12 @@
 # Filler, supplies and the final database and DEF
 source flow/setup.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 source flow/rc.tcl
 
 # Filler in every row. The one-site filler closes every gap, so no row is left open. The legalizer
-# wants fillers of each threshold flavour in the design, SLVT too (DPL-0050, final-1).
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# wants fillers of each threshold flavour in the design, SLVT and RVT too (DPL-0050, final-1).
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL \
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 global_connect
 check_placement -verbose
 

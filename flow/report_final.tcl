@@ -2,6 +2,7 @@
 source flow/setup.tcl
 read_db $build/final.odb
 source flow/rc.tcl
+source flow/rvt_views.tcl
 set ::clock_tree_built 1
 read_sdc constraints/gemv_engine_func.sdc
 set stem $build/reports/final

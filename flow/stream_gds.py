@@ -19,6 +19,7 @@ options.lefdef_config.lef_files = [
         "asap7_tech_1x_201209.lef",
         "asap7sc7p5t_28_L_1x_220121a.lef",
         "asap7sc7p5t_28_SL_1x_220121a.lef",
+        "asap7sc7p5t_28_R_1x_220121a.lef",
         "fakeram7_64x256.lef",
         "fakeram_256x128.lef",
     )
@@ -35,7 +36,7 @@ if top is None:
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
-for name in ("asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds"):
+for name in ("asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds", "asap7sc7p5t_28_R_220121a.gds"):
     layout.read(os.path.join(platform, "gds", name))
 
 # Only the design's own tree goes out

@@ -18,12 +18,11 @@ set block [ord::get_db_block]
 # Views of the one corner
 set platform $::env(PLATFORM_DIR)
 source $platform/liberty_suppressions.tcl
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
     read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] 0]
   }
 }
-read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib*] 0]
 read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 

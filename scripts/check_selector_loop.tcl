@@ -16,12 +16,11 @@ read_db $path
 # Slow corner views
 set platform $::env(PLATFORM_DIR)
 source $platform/liberty_suppressions.tcl
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
     read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] 0]
   }
 }
-read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib*] 0]
 read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 source flow/rc.tcl
