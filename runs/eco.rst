@@ -18,7 +18,7 @@ every pin shape, so no wire changes and the extracted parasitics stay valid:
   register.
 
 Our extraction agreed with sign-off's within 0.3 ps on ``route-3``, so the
-hold margin of 3 ps only covers that. The stage fails if any miss is left, and
+hold margin of 3 ps only covers that. The stage reports any miss that is left, and
 lists the endpoints that had no cell to slow.
 
 Routing the changed nets
