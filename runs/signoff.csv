@@ -1,16 +1,16 @@
 name,figure,value
 gemv_engine,bench_dense_tile_cycles,288
 gemv_engine,bench_sparse_tile_cycles,172
-gemv_engine,cell_area_um2,7377.12
+gemv_engine,cell_area_um2,7256.44
 gemv_engine,core_area_um2,43401
 gemv_engine,die_area_um2,44324.2
 gemv_engine,excepted_endpoints,56
 gemv_engine,exceptions,6
-gemv_engine,hold_slack_ns,-0.00605
+gemv_engine,hold_slack_ns,0.003014
 gemv_engine,max_delays_ns,5.909
 gemv_engine,period_ns,0.909
-gemv_engine,power_mw,111.538
-gemv_engine,setup_slack_ns,-0.019188
-gemv_engine,synth_cells,36959
-gemv_engine,timed_endpoints,37824
-gemv_engine,wire_length_um,752019
+gemv_engine,power_mw,112.089
+gemv_engine,setup_slack_ns,0.007369
+gemv_engine,synth_cells,37098
+gemv_engine,timed_endpoints,37820
+gemv_engine,wire_length_um,770300
