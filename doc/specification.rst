@@ -541,7 +541,14 @@ registers.
 
 The stream registers therefore sit against their edges. Cells are mapped to LVT
 first, and SLVT is used only where repair needs it, because SLVT may make up at
-most 25% of the cells.
+most 25% of the cells. The selector's registers get 50 ps more setup
+uncertainty during one repair pass at the tree stage and at global route, for
+the margin that the ECO provision below keeps.
+
+After detailed routing, the remaining misses are repaired on extracted wires
+by swapping a cell's threshold flavour, which keeps its footprint and every
+wire. A driver over the slew limit or a cell on a path short of setup goes to
+SLVT, and one cell on a path short of hold goes to RVT. RVT appears only there.
 
 ECO provision
 -------------
@@ -550,7 +557,7 @@ The next stepping adds ``CTRL.PAUSE``, which halts the selector at the next
 64-column boundary, and ``STATUS.HALTED``, which reports the halt. This is
 about 60 gates and three flops, and it adds a stall term inside the selector's
 loop. The base therefore keeps at least 60 ps of setup slack on that loop at the
-slow corner (78.6 ps in run ``place-3``), reserves bit 8 of ``CTRL`` and
+slow corner (91.1 ps on extracted wires in run ``final-4``), reserves bit 8 of ``CTRL`` and
 ``STATUS``, and leaves the free sites named above. The ECO may add or move at
 most 300 cells, keeps the clock tree, the macros and the base flops, hangs its
 new flops on existing clock leaves and scan chains, and is proved equivalent to

@@ -45,7 +45,7 @@ cts-17 (stopped),cts,,,,,,,,"hold repair stopped at 9,447 buffers (RSZ-0060), ho
 cts-18 (stopped),cts,,,,,,,,"one slew buffer per pin; still RSZ-0060 at 9,445 buffers, hold WNS -118.6 ps before repair: SRAM feeds hung on the clock gates' leaves"
 cts-19,cts,13.7,,5.0,,,,,"SRAM feeds on tap buffers; free registers 16.8 ps early, two buffers bring them to -5.9 ps; 13 clock slew buffers; hold endpoints under 5 ps before repair at FF: scan input 1616, data 386, port 400, SRAM 10; 4624 hold buffers"
 grt-6,global_route,-10.5,-10.5,5.0,0,,,,"63 hold buffers; 835 port hold buffers, none skipped for setup; setup miss r_valid from r_ready; TT clock slew worst 72.4 ps at act_store.activation[2] clock pin, 1 of 9152 over 60 ps"
-route-4,detail_route,,,,0,0,,,"grt-6 routed to zero markers in 16 iterations (13322 after the first); 70.7 min at 8 threads, of which about 18 min paused for another session; peak 25.3 GB"
+route-4,detail_route,,,,0,0,,,"grt-6 routed to zero markers in seven passes (13322 after the first); 70.7 min at 8 threads, of which about 18 min paused for another session; peak 25.3 GB"
 eco-2 (stopped),eco,,,,,375,,,"reroute test on route-3: one flop resized, 5 nets; the router's first pass covered the whole block (13.1 min, 25.9 GB)"
 eco-3 (stopped),eco,10.0,,4.0,,,,52733,"repair with new cells on the SPEF of route-3, stopped after legalization: 14 slew, 1 setup and 226 hold buffers, 7 resized"
 eco-4 (stopped),eco,,,,,399,,52733,"eco-3 rerouted, 511 nets: 1264 then 399 markers, DRT-1231 on a pin of an untouched net in the third pass"

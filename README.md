@@ -11,29 +11,34 @@ scales. The block is placed flat as `gemv_engine`, with its 12 macros.
 
 <img src="runs/gemv_engine_routed.png" alt="routed gemv_engine" width="240">
 
-The design is **not signed off**. It has been taken to GDS and through the
-whole sign-off (run `signoff-2` on `route-3`); the misses stand in
-`signoff/pending`, each with its figure (see *Status* below).
+The design is signed off: `signoff run signoff/gemv_engine.toml` gives
+SIGNOFF PASS on `final-4` (run `signoff-4`), with nothing in
+`signoff/pending`, and the project's own checks pass on the same database.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 1.1 GHz (0.909 ns) | WNS -19.2 ps on one endpoint (r_ready to a clock gate enable), extracted | `signoff-2` on `route-3`, b8a6113 |
-| hold at SS and FF | no violation | -6.05 ps at FF on 48 endpoints, extracted | `signoff-2` on `route-3`, b8a6113 |
-| selector loop slack for the ECO | at least 60 ps | 37.5 ps on extracted wires (69.3 ps after placement in `place-5`) | `make selector-loop` on `final-3` |
-| dense tile, one vector | at most 300 cycles | 288 cycles, RTL and final netlist | bench `+test=workload`, `signoff-1` and `signoff-2` |
-| tile with half its groups zero | at most 184 cycles | 172 cycles, RTL and final netlist | bench `+test=workload`, `signoff-1` and `signoff-2` |
-| selection to accumulator update | at most 8 cycles | 6 cycles | `make latency` on c63f7ca |
-| cells | about 48,000 | 36,959 synthesized, 49,843 placed without taps or fill (16 lanes) | `signoff-2`, b8a6113 |
-| utilization | 56% at the floorplan | 55.9% at the floorplan, 58.8% routed | `place-11`, `signoff-2` |
-| outline | about 2:3, portrait | core 170.10 × 255.15 µm, die 172.26 × 257.31 µm | `signoff-2`, b8a6113 |
-| SLVT share | at most 25% of cells | 0.01% (6 cells) | `make vt-share` on `final-3` |
-| tree insertion, clk against axi_clk | within 30 ps at SS | 315.9 and 337.3 ps mean, 21.4 ps apart, on extracted wires | `make clock-trees` on `final-3` |
-| clock-pin slew | at most 60 ps at TT | 38.0 ps | `signoff-2` |
-| static IR drop | at most 3% per rail | 2.72% (19.1 mV) | `signoff-2` |
-| power on the workload | | 111.54 mW, 93.60 mW of it the macros' | `signoff-2` |
-| router markers, DRC | none | 2 router markers, 37 M6.W.2 | `signoff-2` |
+| core clock, setup at SS | 1.1 GHz (0.909 ns) | WNS +7.4 ps, extracted, both modes | `signoff-4` on `final-4` |
+| hold at SS and FF | no violation | +3.4 ps at SS, +3.0 ps at FF, extracted | `signoff-4` |
+| selector loop slack for the ECO | at least 60 ps | 91.1 ps at SS on extracted wires | `make selector-loop` on `final-4` |
+| dense tile, one vector | at most 300 cycles | 288 cycles, RTL and final netlist | bench `+test=workload`, `signoff-4` |
+| tile with half its groups zero | at most 184 cycles | 172 cycles, RTL and final netlist | bench `+test=workload`, `signoff-4` |
+| selection to accumulator update | at most 8 cycles | 6 cycles | `make latency` |
+| cells | about 48,000 | 37,098 synthesized, 49,146 placed without taps or fill (16 lanes) | `signoff-4` |
+| utilization | 56% at the floorplan | 57.1% after placement, 58.6% routed | `place-12`, `signoff-4` |
+| outline | about 2:3, portrait | core 170.10 × 255.15 µm, die 172.26 × 257.31 µm | `signoff-4` |
+| SLVT share | at most 25% of cells | 0.2% (75 cells) | `make vt-share` on `final-4` |
+| tree insertion, clk against axi_clk | within 30 ps at SS | 321.7 and 336.4 ps mean, 14.6 ps apart, on extracted wires | `make clock-trees` on `final-4` |
+| port skew | 5% of the period | 20.2 ps on `clk` (limit 45.5 ps), 4.4 ps on `axi_clk` | `signoff-4` |
+| clock-pin slew | at most 60 ps at TT | 32.0 ps | `signoff-4` |
+| signal slew | Liberty's 320 ps | 305.3 ps at SS | `signoff-4` |
+| static IR drop | at most 3% per rail | 2.62% on VDD (18.3 mV), 2.31% on VSS | `signoff-4` |
+| power on the workload | | 112.09 mW, 93.61 mW of it the macros' | `signoff-4` |
+| router markers, DRC, LVS | none | none | `route-4`, `signoff-4` |
+
+Runs are named by stage and number in `runs/runs.csv`. `final-4` is built
+from commit dbe5bd1 with the RTL of c63f7ca.
 
 The first global route (`grt-1`) missed setup by 122.9 ps on the paths from
 the activation SRAMs' read pins, which lay at the bottom of the macros, to the
@@ -51,7 +56,7 @@ after.
 | `model/` | the cycle-level reference model and the workload generator |
 | `tests/` | test inputs (`tests/cases/`) and the port-trace comparison (`tests/trace/`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | synthesis, floorplan, power grid, placement and scan scripts |
+| `flow/` | synthesis, floorplan, power grid, placement, scan, clock tree, routing and repair scripts |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, limits and open items |
 | `doc/` | specification, interface, design review |
@@ -79,8 +84,9 @@ check together with its demonstration on bad inputs, and the latency and
 four-state checks on the RTL.
 
 Other targets: `make signoff` (every stage to GDS, the sign-off command, the
-project's own checks and the port trace), `make final` (the routed database,
-DEF and GDS), `make place` (synthesis to detailed placement, with reports and
+project's own checks and the port trace), `make eco` (the repair stage on the
+routed database, which swaps threshold flavours on extracted wires and
+changes no wire), `make final` (filler, the final database, DEF and GDS), `make place` (synthesis to detailed placement, with reports and
 a picture under `build/gemv_engine/reports/`), `make trace` (the RTL's port
 trace against the reference model's), `make test-ci-checks` (the CI gates on
 bad inputs). `build/` may be a link to a cache folder; every stage reruns when
@@ -93,31 +99,38 @@ models in `sim/` stand as they were there, and an RTL change from here on
 needs a reason from a report, a review or a failing test. The last change
 before the freeze came from the first full sign-off run (`signoff-1`): the
 fetch unit stored a bit that is always 1 in a register without reset, which
-synthesis kept as a constant. The layout of `route-3` is built from this RTL.
+synthesis kept as a constant. The layouts of `route-3` and `route-4` are built
+from this RTL.
 
 The outline is fixed with it: core 170.10 × 255.15 µm, die
 172.26 × 257.31 µm (floorplan section of the specification).
 
 ## Status
 
-The whole flow runs from a clean checkout with `make signoff`: every stage to
-GDS, `signoff run signoff/gemv_engine.toml`, the project's own checks and the
-port trace. Its last run on `route-3` (`signoff-2`) ends in SIGNOFF FAIL. Of
-its failed checks, all but one are pending rows of the earlier state under
-which nothing fails any more, and those rows are now removed. What does fail
-stands in `signoff/pending`, each row with its figure: setup and hold slack,
-port skew of the activation loader's write registers, ten signal pins over
-Liberty's slew limit, two router markers and the short among them, and 37
-M6 width markers in the SRAM grid. `runs/signoff_route2.rst` and
-`runs/signoff_route3.rst` record both sign-off runs; the run table is
-`runs/runs.csv`.
+`make signoff` runs every stage to GDS, `signoff run
+signoff/gemv_engine.toml`, the project's own checks and the port trace. On
+`route-4`, repaired by `eco-7`, it ends in SIGNOFF PASS (`signoff-4`). The
+first run on that database (`signoff-3`) failed only on pending rows under
+which nothing failed any more and on the figures recorded for `route-3`. The
+rows were removed and the figures recorded again. `runs/closure_route4.rst`
+gives each fix against the misses of `signoff-2`, and `runs/eco.rst` the
+repair stage.
 
-The project's own checks on the final netlist and database: the scan shift
-through all eight chains, the four-state check on the RTL, synthesized and
-final netlists, the SLVT share, the latency check and the clock-tree check
-pass. The clock trees are judged on the routed database with the SPEF that
-the flow extracted from it. On `final-3`, clk and axi_clk arrive at 315.9 and
-337.3 ps on average at SS, 21.4 ps apart, with 151.5 and 12.7 ps of skew
-across their registers. The selector loop check fails, because the loop keeps 37.5 ps of
-setup slack at SS against the 60 ps that the ECO needs. That miss stands in
-`signoff/pending`.
+The database of `signoff-4` was built by `make` stage by stage from the
+committed files, each stage rerun when the content of its inputs changed. A
+rebuild from a clean checkout was started after it and is not part of this
+record.
+
+The project's own checks pass on `final-4`: the scan shift through all eight
+chains, the four-state check on the RTL, synthesized and final netlists, the
+SLVT share, the latency check, the selector loop (91.1 ps) and the clock-tree
+check on the routed database with its own SPEF. clk and axi_clk arrive at
+321.7 and 336.4 ps on average at SS, 14.6 ps apart, with 75.3 and 10.7 ps of
+skew across their registers.
+
+Open weaknesses, none of them a miss: the repair stage cannot place new cells,
+because rerouting the nets that they change did not converge (`runs/eco.rst`),
+and the pause ECO will need that. Hold repair still takes about 5,500 buffers,
+most on scan paths whose neighbours sit on different clock leaves. The free
+and gated clock trees part just after the port buffer, which costs about
+15 ps of derate on paths between them (`runs/closure_route4.rst`).
