@@ -251,4 +251,4 @@ if {[llength $failures]} {
   foreach failure $failures { puts "FLOORPLAN FAIL $failure" }
   error "check_floorplan: [llength $failures] failures in $::env(DB)"
 }
-puts [format "check_floorplan: %s meets the floorplan and scan targets (utilization %.1f%%)" $::env(DB) $utilization]
+puts [format "FLOORPLAN PASS %s meets the floorplan and scan targets (utilization %.1f%%)" $::env(DB) $utilization]

@@ -17,6 +17,7 @@ SCAN_NETLIST ?= $(BUILD)/final.v
 X_NETLISTS ?= $(BUILD)/synth.v $(BUILD)/final.v
 VT_DB ?= $(BUILD)/final.odb
 CLOCK_DBS ?= $(BUILD)/cts.odb $(BUILD)/final.odb
+FLOORPLAN_DB ?= $(BUILD)/final.odb
 SELECTOR_DB ?= $(BUILD)/final.odb
 SELECTOR_SPEF ?= $(BUILD)/final.spef
 
@@ -28,11 +29,13 @@ IDEAL_CLOCK_DB ?= $(BUILD)/global_place.odb
 CLOCK_BAD_BASE ?= $(BUILD)/cts.odb
 ROUTED_CLOCK_DB ?= $(BUILD)/final.odb
 
+
+.PHONY: floorplan-final
 .PHONY: own-checks latency reset-x scan-shift vt-share clock-trees clock-trees-ff selector-loop
 .PHONY: test-own-checks test-latency-check test-x-check test-scan-check test-vt-check test-clock-check
 .PHONY: test-selector-check
 
-own-checks: latency reset-x scan-shift vt-share clock-trees selector-loop
+own-checks: latency reset-x scan-shift vt-share clock-trees selector-loop floorplan-final
 
 # Icarus bench: compile, then run against its verdict line
 #   $(call icarus_check,pass|fail,TAG,FOLDER,TOP,SOURCES,SECONDS)
@@ -75,6 +78,11 @@ reset-x-%: $(CHECKS)/cells.v
 scan-shift: $(CHECKS)/cells.v
 	$(CHECK_RUN) pass SCAN $(CHECKS)/scan/scan.log 1200 \
 	  python3 scripts/check_scan_chains.py $(SCAN_NETLIST) --cells $(CHECKS)/cells.v --work $(CHECKS)/scan
+
+# Floorplan, pin sides and scan chains on the final database
+floorplan-final:
+	$(CHECK_RUN) pass FLOORPLAN $(CHECKS)/floorplan/final.log 600 \
+	  env DB=$(FLOORPLAN_DB) FLOORPLAN=$(BUILD)/floorplan.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 
 # SLVT share
 vt-share:

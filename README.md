@@ -123,8 +123,10 @@ record.
 
 The project's own checks pass on `final-4`: the scan shift through all eight
 chains, the four-state check on the RTL, synthesized and final netlists, the
-SLVT share, the latency check, the selector loop (91.1 ps) and the clock-tree
-check on the routed database with its own SPEF. clk and axi_clk arrive at
+SLVT share, the latency check, the selector loop (91.1 ps), the floorplan,
+pin-side and scan-chain check (`make floorplan-final`, added to the own checks
+after `signoff-3` and run on its database) and the clock-tree check on the
+routed database with its own SPEF. clk and axi_clk arrive at
 321.7 and 336.4 ps on average at SS, 14.6 ps apart, with 75.3 and 10.7 ps of
 skew across their registers.
 
