@@ -38,7 +38,7 @@ SIGNOFF PASS on `final-4` (run `signoff-4`), with nothing in
 | router markers, DRC, LVS | none | none | `route-4`, `signoff-4` |
 
 Runs are named by stage and number in `runs/runs.csv`. `final-4` is built
-from commit dbe5bd1 with the RTL of c63f7ca.
+from the flow as committed in 25b0e42, unchanged since, with the RTL of c63f7ca.
 
 The first global route (`grt-1`) missed setup by 122.9 ps on the paths from
 the activation SRAMs' read pins, which lay at the bottom of the macros, to the
