@@ -170,7 +170,7 @@ Clock trees
 The first two tree runs of this pass stopped in hold repair at 9,445 buffers
 (RSZ-0060). SRAM feeds hung straight on leaves of the clock gates' tree broke
 those leaves' slew, and the slew pass stacked buffers in front of them, so 304
-registers came about 100 ps late (hold WNS -147.6 ps at FF in ``cts-17``).
+registers came 70 to 100 ps late at SS (hold WNS -147.6 ps at FF in ``cts-17``).
 Each SRAM feed now has a tap buffer beside the driver of its tree net, each
 over-slew pin gets a buffer of its own, and two buffers in front of the free
 registers' root bring their mean to the gated registers' (16.8 ps early
