@@ -144,7 +144,9 @@ markers in its seventh pass. The SRAM grid's M5 to M8 stacks left M6 pads 1.5 µ
 tall under the 1.6 µm M8 straps. With seven rows of cuts they are 0.52 µm, and
 the tallest M6 shape of the whole grid is 0.522 µm (read from the floorplan
 database of this run). The deck of ``signoff-4`` ran on 94 of the 468 windows
-(its default sample) and found nothing beyond a stock block's classes. The
+(its default sample) and found nothing beyond a stock block's classes. A
+second draw of 94 windows (``--seed 7``, ``--only drc`` on the same database)
+passed as well. The
 narrower stacks were first tried on ``route-3``'s power: 2.84% on VDD and
 2.70% on VSS, against 2.72% and 2.48%. The final drop is 2.62% and 2.31%.
 
@@ -253,7 +255,7 @@ not measured on extracted wires, since both modes hold the port constant.
 Not checked
 -----------
 
-- The DRC deck's other windows (``--seed``) were not run.
+- The DRC deck ran on two draws of 94 windows each, not on all 468.
 - The flow ran with the route stage paused for about 18 minutes while another
   session held the memory. A paused router gives the same result, but the
   clean-checkout rebuild that would show it was not finished in this pass.

@@ -55,3 +55,4 @@ eco-7,eco,7.4,0.0,3.0,,0,,52951,"threshold swaps on route-4: 175 swaps (27 SLVT,
 final-4,final,7.4,0.0,3.0,,0,7367.4,52951,"own extraction of eco-7 with filler; hold +3.3 ps at SS; selector loop 91.1 ps; clk insertion 311.9 ps mean, spread 73.4 ps (148.3 in final-3)"
 signoff-3,signoff,7.4,0.0,3.0,,0,7256.4,49146,"make signoff on final-4: every check passes; SIGNOFF FAIL only on pending rows that nothing fails under, and on record against route-3's figures; own checks pass (selector loop 91.1 ps, trees 321.7 and 336.4 ps at SS)"
 signoff-4,signoff,7.4,0.0,3.0,,0,7256.4,49146,"SIGNOFF PASS on final-4 with the pending list empty, figures recorded (--record); port skew 20.2 ps, clock-pin slew 32.0 ps at TT, IR drop 2.62% VDD and 2.31% VSS, 0 DRC and router markers, 112.09 mW"
+drc-seed7,signoff,,,,,0,,,"signoff run --only drc --seed 7 on final-4: PASS on another draw of 94 of the 468 windows"
