@@ -256,6 +256,13 @@ Not checked
 -----------
 
 - The DRC deck ran on two draws of 94 windows each, not on all 468.
-- The flow ran with the route stage paused for about 18 minutes while another
-  session held the memory. A paused router gives the same result, but the
-  clean-checkout rebuild that would show it was not finished in this pass.
+- ``route-4`` ran with its router paused for about 18 minutes while another
+  session held the memory. ``make signoff`` in a clean clone of dbe5bd1
+  (``signoff-5``) rebuilt every stage and also ended in SIGNOFF PASS, with the
+  own checks and the port trace passing (setup +5.8 ps, hold +2.8 ps at FF,
+  selector loop 89.1 ps). Its global placement database differs from ours byte
+  for byte, though every figure of placement, the trees and global route
+  matched, and its router left 13,400 markers after the first pass against
+  13,322. The cause of that difference was not found.
+- ``make floorplan-final`` joined the own checks after ``signoff-3`` and was
+  run by hand on ``final-4``, not in ``signoff-5``.

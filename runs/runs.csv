@@ -56,3 +56,4 @@ final-4,final,7.4,0.0,3.0,,0,7367.4,52951,"own extraction of eco-7 with filler; 
 signoff-3,signoff,7.4,0.0,3.0,,0,7256.4,49146,"make signoff on final-4: every check passes; SIGNOFF FAIL only on pending rows that nothing fails under, and on record against route-3's figures; own checks pass (selector loop 91.1 ps, trees 321.7 and 336.4 ps at SS)"
 signoff-4,signoff,7.4,0.0,3.0,,0,7256.4,49146,"SIGNOFF PASS on final-4 with the pending list empty, figures recorded (--record); port skew 20.2 ps, clock-pin slew 32.0 ps at TT, IR drop 2.62% VDD and 2.31% VSS, 0 DRC and router markers, 112.09 mW"
 drc-seed7,signoff,,,,,0,,,"signoff run --only drc --seed 7 on final-4: PASS on another draw of 94 of the 468 windows"
+signoff-5,signoff,5.8,0.0,2.8,,0,7256.4,49146,"make signoff in a clean clone of dbe5bd1 with an empty HOME, every stage from synthesis (route 0 markers after seven passes, eco 175 swaps): SIGNOFF PASS, record within its limits; own checks and port trace pass (selector loop 89.1 ps, trees 321.7 and 336.4 ps)"

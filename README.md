@@ -117,9 +117,12 @@ gives each fix against the misses of `signoff-2`, and `runs/eco.rst` the
 repair stage.
 
 The database of `signoff-4` was built by `make` stage by stage from the
-committed files, each stage rerun when the content of its inputs changed. A
-rebuild from a clean checkout was started after it and is not part of this
-record.
+committed files. `make signoff` in a clean clone of dbe5bd1, from synthesis on,
+also ends in SIGNOFF PASS with the own checks and the port trace passing
+(`signoff-5`: setup +5.8 ps, hold +2.8 ps at FF, selector loop 89.1 ps). Its
+router took a slightly different course (13,400 markers after the first pass
+against 13,322), so its figures differ from `signoff-4` within the recorded
+limits.
 
 The project's own checks pass on `final-4`: the scan shift through all eight
 chains, the four-state check on the RTL, synthesized and final netlists, the
