@@ -203,6 +203,9 @@ include tests/trace/trace.mk
 # The project's own checks
 include scripts/checks.mk
 
+# The pause ECO
+include eco/eco.mk
+
 clean:
 	rm -rf $(BUILD)
 

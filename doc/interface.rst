@@ -269,7 +269,8 @@ returns zero. For example, writing 0x00000100 with ``s_axi_wstrb`` 0x2 to a
      - number of vectors in a job, minus one
    * - 8
      - ``PAUSE``
-     - reserved, reads 0
+     - ECO revision: halt the selector at the next 64-column block (see
+       Pause). Base revision: reserved, reads 0
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -291,7 +292,8 @@ returns zero. For example, writing 0x00000100 with ``s_axi_wstrb`` 0x2 to a
      - one bit a slot, as ``TILE_LOADED``
    * - 8
      - ``HALTED``
-     - reserved, reads 0
+     - ECO revision: the selector is halted (see Pause). Base revision:
+       reserved, reads 0
    * - 9
      - ``WEIGHT_ERROR``
      - sticky: a weight frame ended early or late; write 1 to clear
@@ -400,4 +402,93 @@ Requests that meet
      - the flag ends set if it first reads 1 in the cycle just before that
        edge or in the cycle just after it, and ends clear if it read 1 earlier
    * - ``PAUSE`` written
-     - ignored in this revision
+     - ignored in the base revision. The ECO revision's cases are under
+       Pause
+
+Pause (ECO revision)
+--------------------
+
+The ECO revision adds ``CTRL.PAUSE`` and ``STATUS.HALTED`` for debug firmware.
+Everything above holds for both revisions. With ``PAUSE`` at 0 the ECO revision
+is cycle-exact with the base at every port.
+
+``PAUSE`` is written from ``s_axi_wdata[8]`` by a ``CTRL`` write whose
+``s_axi_wstrb[1]`` is set and that is not refused. It reads back in ``CTRL``
+bit 8, and its reset value is 0. ``START`` and ``PAUSE`` may be written
+together, and a ``CTRL`` write with only ``s_axi_wstrb[1]`` set changes
+``PAUSE`` alone.
+
+Blocks
+~~~~~~
+
+The columns of a pass fall into blocks of 64, so block ``b`` holds groups
+``8b`` to ``8b+7`` of the pass, in words ``2b`` and ``2b+1``. The selector
+starts a block when it issues the block's first nonzero group. The block
+finishes in the cycle in which its last nonzero group issues, or, when the
+block's second word reaches the word queue later than that, in the cycle after
+that word arrives. The pass's last block finishes with the pass's end token,
+which issues as usual once the holding registers are free. A block whose
+groups are all zero is never started.
+
+Halting
+~~~~~~~
+
+``PAUSE`` takes effect at the first ``clk`` edge after the write that sets it
+takes effect. From that edge on, the selector issues only the groups of a
+block that it has started and not finished, and the end token only when that
+block is the pass's last. It starts no new block. Once no started block is
+left, the selector is halted and ``HALTED`` reads 1, from the cycle after the
+one in which the block finishes, or at once if no block was started.
+
+While halted, the selector issues no group and no end token. The word queue
+keeps the words already fetched and takes more until the fetch credit of five
+words is used. Groups and end tokens issued before the halt go down the
+pipeline as usual. A pass whose end token has issued completes, its result
+beats leave with the usual back-pressure from ``r_ready``, and the holding
+registers are freed as usual. So after a halt, results can still arrive for up
+to one pass.
+
+``PAUSE`` may be set at any time. Set between jobs, or while no job has been
+run, it halts the selector at once, and ``HALTED`` reads 1 while no job runs. A
+start written while ``PAUSE`` is set is taken as usual and sets ``BUSY``, and
+the job issues nothing until ``PAUSE`` is cleared. Set mid-pass, it lets the
+selector finish the block that it has started. Set in the cycle in which the
+selector issues the last group of one block and the first of the next, it lets
+the selector finish the second block, because that block has started.
+
+Clearing ``PAUSE`` takes effect at the first ``clk`` edge after the write.
+``HALTED`` reads 0 from that edge, and the selector goes on in the next cycle
+from where it stopped. A job that was paused any number of times returns
+exactly the result beats of the same job run without a pause, in the same
+order. No group is lost or issued twice, and only the timing of the beats
+changes. Clearing ``PAUSE`` before the halt is reached lets the selector go on
+without a gap.
+
+Pause and resets
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - ``PAUSE``
+     - ``HALTED``
+   * - ``rst_n`` alone
+     - kept
+     - 0 from the second ``clk`` edge after ``rst_n`` falls. With ``PAUSE``
+       set, 1 again from the fourth ``clk`` edge after ``rst_n`` rises, since
+       no job runs then
+   * - ``axi_rst_n`` alone
+     - cleared at the second ``axi_clk`` edge after ``axi_rst_n`` falls
+     - 0 from the first ``clk`` edge after ``PAUSE`` is cleared. A paused job
+       goes on from where it stopped
+   * - both
+     - cleared
+     - 0 from the second ``clk`` edge after ``rst_n`` falls
+
+A read of ``STATUS`` returns the ``HALTED`` value of the ``clk`` cycle that
+ends at the ``axi_clk`` edge at which the register is read. So the first read
+that the register file can accept after an AXI reset returns ``HALTED`` at 0.
+The first read after a core reset alone returns 1 if ``PAUSE`` is set and the
+read happens from the fourth ``clk`` edge after ``rst_n`` rises, and 0 before.
+

@@ -543,22 +543,53 @@ The stream registers therefore sit against their edges. Cells are mapped to LVT
 first, and SLVT is used only where repair needs it, because SLVT may make up at
 most 25% of the cells. The selector's registers get 50 ps more setup
 uncertainty during one repair pass at the tree stage and at global route, for
-the margin that the ECO provision below keeps.
+the margin that the pause ECO below needs.
 
 After detailed routing, the remaining misses are repaired on extracted wires
 by swapping a cell's threshold flavour, which keeps its footprint and every
 wire. A driver over the slew limit or a cell on a path short of setup goes to
 SLVT, and one cell on a path short of hold goes to RVT. RVT appears only there.
 
-ECO provision
--------------
+Pause ECO
+---------
 
 The next stepping adds ``CTRL.PAUSE``, which halts the selector at the next
-64-column boundary, and ``STATUS.HALTED``, which reports the halt. This is
-about 60 gates and three flops, and it adds a stall term inside the selector's
-loop. The base therefore keeps at least 60 ps of setup slack on that loop at the
-slow corner (91.1 ps on extracted wires in run ``final-4``), reserves bit 8 of ``CTRL`` and
-``STATUS``, and leaves the free sites named above. The ECO may add or move at
-most 300 cells, keeps the clock tree, the macros and the base flops, hangs its
-new flops on existing clock leaves and scan chains, and is proved equivalent to
-the patched RTL.
+64-column boundary, and ``STATUS.HALTED``, which reports the halt. It belongs
+to the next stepping's debug firmware and is not approved for base silicon, so
+both revisions ship. *Barwon-GEMV interface*, section Pause, gives what is seen
+at the registers, and the cases that verification needs.
+
+Provision in the base
+~~~~~~~~~~~~~~~~~~~~~
+
+The base keeps at least 60 ps of setup slack on the selector's loop at the
+slow corner (91.1 ps on extracted wires in run ``final-4``), reserves bit 8 of
+``CTRL`` and ``STATUS``, and leaves the free sites named in the floorplan
+section. The ECO may add or move at most 300 cells, keeps the clock tree, the
+macros and the base flops, hangs its new flops on existing clock leaves and
+scan chains, and is proved equivalent to the patched RTL.
+
+The change
+~~~~~~~~~~
+
+Three flops are added. ``PAUSE`` is a register-file flop on ``axi_clk``. The
+selector copies it into ``pause_seen`` on ``clk``, which keeps the register
+file's wire out of the one-cycle loop, and keeps ``block_open``, set while a
+64-column block has issued a group and its odd word has not yet retired.
+
+The stall term acts on the window. While ``pause_seen`` is set, word 2 of the
+window is left out, word 1 is left out when word 0 is the odd word of its
+block, and with no block open all three words are left out. A word that is
+left out is treated as a word of a later pass, so it neither issues nor
+retires, and the end token cannot issue past it. The picks, the group counts
+and the retirement are unchanged, so the stall costs one gate level in front
+of the choice, and ``block_open`` is one more register at the end of the loop.
+``HALTED`` is ``pause_seen`` and not ``block_open``, read by the register file
+like the other status flags.
+
+Because the words of a pass have consecutive indices, word 0 of the window is
+in the open block whenever one is open: the words before it have retired, and
+the open block's odd word retires only when the block finishes. So the window
+never holds a word of an earlier block, and leaving out the words of later
+blocks is enough.
+

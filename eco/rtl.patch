@@ -1,0 +1,201 @@
+diff -ruN a/rtl/axi_regfile.sv b/rtl/axi_regfile.sv
+--- a/rtl/axi_regfile.sv
++++ b/rtl/axi_regfile.sv
+@@ -37,6 +37,7 @@
+   output logic [2:0]            clear_errors,
+   output logic [1:0]            vector,
+   output logic [1:0]            batch,
++  output logic                  pause,
+   output logic [6:0]            cols,
+   output logic [LANES*16-1:0]   row_scales,
+   output logic [63:0]           vector_scales
+@@ -70,7 +71,7 @@
+   logic [31:0] ctrl_value;
+   logic [31:0] cols_value;
+ 
+-  assign ctrl_value = {26'b0, batch, vector, 1'b0, start_pending};
++  assign ctrl_value = {23'b0, pause, 2'b0, batch, vector, 1'b0, start_pending};
+   assign cols_value = {25'b0, cols};
+ 
+   // Read decode
+@@ -189,6 +190,7 @@
+       start_pending <= 1'b0;
+       vector <= 2'd0;
+       batch <= 2'd0;
++      pause <= 1'b0;
+       cols <= 7'd64;
+     end else begin
+       if (start_ack)
+@@ -197,6 +199,8 @@
+       if (write_take && write_ctrl && !start_refusal) begin
+         vector <= ctrl_fields[1:0];
+         batch <= ctrl_fields[3:2];
++        if (s_axi_wstrb[1])
++          pause <= s_axi_wdata[8];
+         if (start_request)
+           start_pending <= 1'b1;
+       end
+diff -ruN a/rtl/gemv_datapath.sv b/rtl/gemv_datapath.sv
+--- a/rtl/gemv_datapath.sv
++++ b/rtl/gemv_datapath.sv
+@@ -22,7 +22,9 @@
+   output logic [1:0]          pass_vector,
+   output logic [LANES*21-1:0] holding_sum,
+   output logic [LANES*21-1:0] holding_carry,
+-  input  logic                holding_release
++  input  logic                holding_release,
++  input  logic                pause,
++  output logic                halted
+ );
+ 
+   // Fetch
+@@ -63,6 +65,8 @@
+     .word_last       (word_last),
+     .word_data       (act_data),
+     .holding_release (holding_release),
++    .pause           (pause),
++    .halted          (halted),
+     .retire_count    (retire_count),
+     .read_valid      (read_valid),
+     .read_bank       (read_bank),
+diff -ruN a/rtl/gemv_engine.sv b/rtl/gemv_engine.sv
+--- a/rtl/gemv_engine.sv
++++ b/rtl/gemv_engine.sv
+@@ -92,6 +92,8 @@
+   logic [2:0]           clear_errors;
+   logic [1:0]           vector;
+   logic [1:0]           batch;
++  logic                 pause;
++  logic                 halted;
+   logic [6:0]           cols;
+   logic [LANES*16-1:0]  row_scales;
+   logic [63:0]          vector_scales;
+@@ -125,6 +127,7 @@
+     .clear_errors  (clear_errors),
+     .vector        (vector),
+     .batch         (batch),
++    .pause         (pause),
+     .cols          (cols),
+     .row_scales    (row_scales),
+     .vector_scales (vector_scales)
+@@ -161,6 +164,7 @@
+     .vector_scales     (vector_scales),
+     .start_ack         (start_ack),
+     .status            (status),
++    .halted            (halted),
+     .weight_idle       (weight_idle),
+     .act_idle          (act_idle),
+     .tile_clear        (tile_clear),
+@@ -274,7 +278,9 @@
+     .pass_vector     (pass_vector),
+     .holding_sum     (holding_sum),
+     .holding_carry   (holding_carry),
+-    .holding_release (holding_release)
++    .holding_release (holding_release),
++    .pause           (pause),
++    .halted          (halted)
+   );
+ 
+   // Scaler and results
+diff -ruN a/rtl/job_control.sv b/rtl/job_control.sv
+--- a/rtl/job_control.sv
++++ b/rtl/job_control.sv
+@@ -20,6 +20,7 @@
+   input  logic [63:0]           vector_scales,
+   output logic                  start_ack,
+   output logic [11:0]           status,
++  input  logic                  halted,
+   input  logic                  weight_idle,
+   input  logic                  act_idle,
+   input  logic                  tile_clear,
+@@ -140,7 +141,7 @@
+ 
+   assign status = {
+     errors | error_set,
+-    1'b0,
++    halted,
+     vector_loaded,
+     1'b0,
+     tile_loaded,
+diff -ruN a/rtl/skip_selector.sv b/rtl/skip_selector.sv
+--- a/rtl/skip_selector.sv
++++ b/rtl/skip_selector.sv
+@@ -5,6 +5,8 @@
+ // last, word index, pending bits) shift through the queue and take part in the
+ // one-cycle choice. The word data stays in five slots written in arrival order,
+ // and the issued groups are read out of them in the cycle after the choice.
++// While paused, the selector finishes the 64-column block that it has started
++// and then stops at the block's end, before any later group or end token.
+ module skip_selector (
+   input  logic             clk,
+   input  logic             rst,
+@@ -13,6 +15,8 @@
+   input  logic             word_last,
+   input  logic [255:0]     word_data,
+   input  logic             holding_release,
++  input  logic             pause,
++  output logic             halted,
+   output logic [1:0]       retire_count,
+   output logic [1:0]       read_valid,
+   output logic [1:0][2:0]  read_bank,
+@@ -36,13 +40,25 @@
+ 
+   logic             reserved;
+ 
++  // Pause. A block is open from its first issued group until its odd word
++  // retires. While paused, only words of the open block stay in the window,
++  // and with no block open the window is empty.
++  logic       pause_seen;
++  logic       block_open;
++  logic [2:0] stall;
++
++  assign stall[0] = pause_seen & ~block_open;
++  assign stall[1] = pause_seen & (~block_open | entry_index[0][0]);
++  assign stall[2] = pause_seen;
++  assign halted = pause_seen & ~block_open;
++
+   // Window words of the current pass
+   logic [2:0]  in_pass;
+   logic [11:0] eligible;
+ 
+-  assign in_pass[0] = entry_valid[0];
+-  assign in_pass[1] = entry_valid[1] & ~entry_last[0];
+-  assign in_pass[2] = entry_valid[2] & ~entry_last[0] & ~entry_last[1];
++  assign in_pass[0] = entry_valid[0] & ~stall[0];
++  assign in_pass[1] = entry_valid[1] & ~entry_last[0] & ~stall[1];
++  assign in_pass[2] = entry_valid[2] & ~entry_last[0] & ~entry_last[1] & ~stall[2];
+ 
+   always_comb begin
+     for (int k = 0; k < 3; k++) begin
+@@ -222,6 +238,31 @@
+     end
+   end
+ 
++  // Open block. It stays open if a group issues after the last odd word that
++  // retires in this cycle, or if nothing issues and no odd word retires.
++  logic [2:0] word_picked;
++  logic [2:0] word_closes;
++  logic       picked_after_close;
++
++  always_comb begin
++    for (int k = 0; k < 3; k++) begin
++      word_picked[k] = |picked[4*k +: 4];
++      word_closes[k] = retire[k] & entry_index[k][0];
++    end
++  end
++
++  assign picked_after_close = (word_picked[2] & ~word_closes[2]) | (word_picked[1] & ~word_closes[1] & ~word_closes[2]) | (word_picked[0] & ~(|word_closes));
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      pause_seen <= 1'b0;
++      block_open <= 1'b0;
++    end else begin
++      pause_seen <= pause;
++      block_open <= ~token & (picked_after_close | (block_open & ~(|word_picked) & ~(|word_closes)));
++    end
++  end
++
+   // Holding reservation
+   always_ff @(posedge clk) begin
+     if (rst) begin
