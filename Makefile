@@ -181,14 +181,16 @@ final: $(BUILD)/final.gds $(BUILD)/reports/final.summary.txt
 # CI: bench and mutants on the RTL, the flow through global placement, early sign-off on its database
 SIGNOFF_OUT := build/signoff
 
-# Full sign-off: every stage to GDS, the command, then the project's own checks
-signoff: final
+# Full sign-off of both revisions: every stage to GDS, the command, then the project's own checks
+signoff: final eco-final
 	status=0; \
 	signoff run signoff/gemv_engine.toml -j 8 --out $(SIGNOFF_OUT)/gemv_engine || status=1; \
+	signoff run signoff/gemv_engine_eco.toml -j 8 --out $(SIGNOFF_OUT)/gemv_engine_eco || status=1; \
 	$(MAKE) -k own-checks trace || status=1; \
+	$(MAKE) -k eco-own-checks || status=1; \
 	exit $$status
 
-ci: ci-function ci-flow ci-early test-floorplan-check latency reset-x-rtl
+ci: ci-function ci-flow ci-early test-floorplan-check latency reset-x-rtl ci-eco-function ci-eco-early
 
 ci-function:
 	signoff run signoff/gemv_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
@@ -205,6 +207,10 @@ include scripts/checks.mk
 
 # The pause ECO
 include eco/eco.mk
+
+# Hand-off views of each level, once both are final
+handoff: final eco-final
+include flow/handoff.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -173,3 +173,69 @@ and the bench run (``+test=NAME``) or flow run that covers it.
      - Every core reset clears every status flag. The tile and vectors must be
        loaded again after it.
      - ``resets``: ``STATUS`` after both resets, after each alone
+
+Pause ECO
+---------
+
+The pause ECO's specification (*Barwon-GEMV interface*, section Pause, and
+*Barwon-GEMV specification*, section Pause ECO) was reviewed once the same way,
+by reading it against the requirements without the RTL. The reviewer found no
+case in which a group or a result beat is lost or repeated, or in which the
+selector deadlocks. The faults were in what the interface promised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P-1
+     - Results after a halt were said to come from at most one pass. With
+       ``COLS`` 1, batch 2 and dense data, pass 1's only block is open while
+       its end token waits for the holding registers. A pause then halts only
+       after that token, and six beats of two passes arrive after ``HALTED``
+       rises.
+     - serious
+     - Up to two passes: the rest of the pass in the scaler and the whole
+       pass whose end token issued last.
+     - ``pause``: short tiles with batch 2 to 4, paused at every cycle of a
+       job
+   * - P-2
+     - The interface said a block whose second word arrives late finishes in
+       the cycle after it arrives. For an all-zero second word written into
+       the queue in the cycle of the block's last group, the logic halts a
+       cycle later than that rule.
+     - serious
+     - A block finishes in the cycle in which its second word leaves the
+       queue.
+     - ``pause``, and the model's cycle trace with pauses
+   * - P-3
+     - After a core reset alone with ``PAUSE`` set, a read at the fourth
+       ``clk`` edge after ``rst_n`` rises returns 0, not 1 as written,
+       because a read returns the flag of the cycle that ends at the read.
+     - serious
+     - A read at the fifth edge or later returns 1.
+     - ``pause``: a read in each cycle after each reset
+   * - P-4
+     - "Set in the cycle in which the selector crosses a boundary" did not
+       say which cycle. A write taking effect at the end of that cycle acts
+       one cycle later, when the selector may cross again.
+     - minor
+     - The rule is tied to the edge at which ``PAUSE`` takes effect.
+     - ``pause``: writes swept over the cycles around block ends
+   * - P-5
+     - ``HALTED`` after a core reset was said to return "since no job runs",
+       but a pending start can be taken at that edge.
+     - minor
+     - The reason is that no block is open, and such a job issues nothing.
+     - ``pause``: a start pending through a core reset
+   * - P-6
+     - The base rule that an AXI reset keeps every status flag does not hold
+       for ``HALTED``, which follows ``PAUSE``.
+     - minor
+     - Both documents name ``HALTED`` as the exception.
+     - ``pause``: each reset alone while halted
+

@@ -305,7 +305,8 @@ returns zero. For example, writing 0x00000100 with ``s_axi_wstrb`` 0x2 to a
      - sticky: a start was refused; write 1 to clear
 
 The status flags are held in the core, so an AXI reset keeps them and a core
-reset clears them all. Writing 1 to ``DONE`` or an error bit clears it at the
+reset clears them all. ``HALTED`` in the ECO revision is the exception, since
+it follows ``PAUSE`` (see Pause and resets). Writing 1 to ``DONE`` or an error bit clears it at the
 first ``clk`` edge after the write takes effect. Writing ``STATUS`` never gets
 ``SLVERR``.
 
@@ -423,11 +424,12 @@ Blocks
 
 The columns of a pass fall into blocks of 64, so block ``b`` holds groups
 ``8b`` to ``8b+7`` of the pass, in words ``2b`` and ``2b+1``. The selector
-starts a block when it issues the block's first nonzero group. The block
-finishes in the cycle in which its last nonzero group issues, or, when the
-block's second word reaches the word queue later than that, in the cycle after
-that word arrives. The pass's last block finishes with the pass's end token,
-which issues as usual once the holding registers are free. A block whose
+starts a block when it issues the block's first nonzero group. A block
+finishes in the cycle in which its second word leaves the word queue. That is
+the cycle of its last nonzero group if the second word is already in the
+queue, and otherwise the first cycle in which the second word is in the queue.
+The pass's last block finishes with the pass's end token, which issues as usual
+once the holding registers are free. A block whose
 groups are all zero is never started.
 
 Halting
@@ -446,15 +448,17 @@ words is used. Groups and end tokens issued before the halt go down the
 pipeline as usual. A pass whose end token has issued completes, its result
 beats leave with the usual back-pressure from ``r_ready``, and the holding
 registers are freed as usual. So after a halt, results can still arrive for up
-to one pass.
+to two passes: the rest of the pass that the scaler is working on, and the
+whole of the pass whose end token issued last.
 
 ``PAUSE`` may be set at any time. Set between jobs, or while no job has been
 run, it halts the selector at once, and ``HALTED`` reads 1 while no job runs. A
 start written while ``PAUSE`` is set is taken as usual and sets ``BUSY``, and
 the job issues nothing until ``PAUSE`` is cleared. Set mid-pass, it lets the
-selector finish the block that it has started. Set in the cycle in which the
-selector issues the last group of one block and the first of the next, it lets
-the selector finish the second block, because that block has started.
+selector finish the block that it has started. If the selector issues the last
+group of one block and the first of the next in the cycle that ends at the
+edge at which ``PAUSE`` takes effect, it finishes the second block, because
+that block has started.
 
 Clearing ``PAUSE`` takes effect at the first ``clk`` edge after the write.
 ``HALTED`` reads 0 from that edge, and the selector goes on in the next cycle
@@ -477,7 +481,8 @@ Pause and resets
      - kept
      - 0 from the second ``clk`` edge after ``rst_n`` falls. With ``PAUSE``
        set, 1 again from the fourth ``clk`` edge after ``rst_n`` rises, since
-       no job runs then
+       no block is open after the reset. A pending start taken at that edge
+       issues nothing
    * - ``axi_rst_n`` alone
      - cleared at the second ``axi_clk`` edge after ``axi_rst_n`` falls
      - 0 from the first ``clk`` edge after ``PAUSE`` is cleared. A paused job
@@ -489,6 +494,7 @@ Pause and resets
 A read of ``STATUS`` returns the ``HALTED`` value of the ``clk`` cycle that
 ends at the ``axi_clk`` edge at which the register is read. So the first read
 that the register file can accept after an AXI reset returns ``HALTED`` at 0.
-The first read after a core reset alone returns 1 if ``PAUSE`` is set and the
-read happens from the fourth ``clk`` edge after ``rst_n`` rises, and 0 before.
+After a core reset alone with ``PAUSE`` set, a read returns 1 if the register
+is read at the fifth ``clk`` edge after ``rst_n`` rises or later, and 0
+before.
 

@@ -312,7 +312,8 @@ aborted by the reset and not run a second time.
 An AXI reset alone returns the register file to its reset values and holds the
 AXI ready signals low. A running job or open frame is not disturbed, because
 its parameters were copied into the core when it started. The status flags are
-kept, because they are held in the core. Both stream ready signals stay low
+kept, because they are held in the core (``HALTED`` of the ECO revision
+follows ``PAUSE`` instead). Both stream ready signals stay low
 while either domain is in reset.
 
 Modes
@@ -592,4 +593,36 @@ in the open block whenever one is open: the words before it have retired, and
 the open block's odd word retires only when the block finishes. So the window
 never holds a word of an earlier block, and leaving out the words of later
 blocks is enough.
+
+The ECO on the routed base
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO is built by make from the base's final database, in stages that leave
+every base file and digest alone, so make still rebuilds the base exactly.
+
+1. The patched RTL is synthesized with the base's synthesis script. Its
+   registers keep their RTL names, as the base's do.
+2. ``scripts/eco_patch.py`` works out the netlist change. It simulates the base
+   netlist and the patched netlist from the same random register and input
+   values (1,024 draws at a time) and lists the registers whose next state
+   differs, and those that read a new register. The stall term is built once,
+   from the new registers, and the base gates that read ``entry_valid[0..2]``
+   in the window's part are moved onto the gated copies. Which readers move is
+   found by a search on the simulated next states. The new registers, and any
+   register that still differs, take their next-state cones from the patched
+   netlist, copied down to base nets with the same simulated function. A net
+   whose function is nearly constant over the draws (an address decode, for
+   example) is copied rather than matched, because a match there proves
+   little. Base cells that no longer drive anything are removed. The result
+   must match the patched netlist on every register and output over two
+   independent draws, or the script stops. Sign-off's equivalence check then
+   proves the ECO netlist against the patched netlist.
+3. ``flow/eco_pause.tcl`` places each new cell at the free sites nearest to
+   the cells it connects to, and uses an ECO square only where one lies within
+   20 µm of that point. Each new flop takes the clock leaf and scan enable of
+   the nearest base flop on the same ungated clock, and goes into the scan
+   chain just ahead of it. Only the changed nets are routed. Every other net
+   is held as fixed metal while both routers run, so the base's wires stay as
+   they were.
+4. The base's repair, filler and report stages run on the ECO's database.
 

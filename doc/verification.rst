@@ -277,3 +277,206 @@ Known weaknesses and unchecked cases
 * Exact cycle timing at the ports is checked by the port trace on three
   seeds, not by the bench.
 * The gate-level runs of the bench were not repeated after these changes.
+
+Pause ECO revision
+------------------
+
+The ECO revision's changes to the bench and the model are kept in
+``eco/bench.patch``, which ``make eco-src`` applies after ``eco/rtl.patch`` to
+the copy in ``build/gemv_engine_eco/src``. The base files stay as they are, so
+the base bench still runs on the base RTL. In the copy, ``CTRL`` reads back
+``PAUSE`` in bit 8, so ``+test=axi`` expects it there and clears it again
+before its jobs. The sign-off command allows twelve runs, so in the copy
+``+test=pause`` takes the place of ``+test=mixed +seed=4``, and
+``+test=mixed +seed=3`` runs with ``+pause``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - plusargs
+     - covers
+   * - ``+test=pause``
+     - ``PAUSE`` before any job and between jobs, written through byte 1
+       alone and together with ``START``, and a start while paused. Pauses
+       written on every ``axi_clk`` edge of jobs with 1 and 2 column blocks at
+       batch 2 to 4, of jobs with 4 column blocks, of passes that are all zero
+       or whose first or last block is, with ``r_ready`` low or toggling across
+       the halt, and in full tiles. Dense passes timed to the cycle (below).
+       Refused ``CTRL`` writes that would set or clear ``PAUSE``. Each reset
+       alone, both together and staggered, with no job, while a halt is
+       awaited and when halted.
+   * - ``+test=mixed +seed=3 +pause``
+     - The random steps of ``+test=mixed``, with one to three pauses in half
+       of the jobs and ``PAUSE`` set before half of the resets.
+
+The monitor judges ``HALTED`` in every ``STATUS`` read of every run, by the
+``clk`` edge at which the read is taken. Where *Barwon-GEMV interface*,
+section Pause, fixes the value, the read must give it. That is 0 while
+``PAUSE`` is clear, 1 from the next ``axi_clk`` edge after ``PAUSE`` is set
+while no job is outstanding, and the values of the reset table. Reads are
+placed on each of the six edges after a core reset's fall and after its rise.
+While a started block may still be finishing, either value is accepted up to
+the first read of 1, and from then on ``HALTED`` must stay 1 as long as
+``PAUSE`` does. With ``r_ready`` high it must read 1 within 64 edges of the
+write. After a halt and 40 cycles of draining, the beats still expected must
+be whole passes, and no beat may arrive while the halt lasts.
+
+Dense passes are timed to the cycle. With every group nonzero, two groups
+issue a cycle from the first pick, and the end tokens of passes shorter than
+``LANES + 6`` cycles wait for the holding registers (*Barwon-GEMV
+specification*, section Cycle counts). The bench finds the first pick from the
+last result beat of an unpaused job. For each ``PAUSE`` write it then knows
+the open block, the cycle of the halt and, after the clear, the edge of the
+last result beat, and it checks all three. This is done for one pass of 16
+blocks, dense and with group 7 zero (so that from block 1 on, each cycle at a
+block boundary issues the last group of one block with the first of the
+next), for 1 block at batch 4 and for 2 blocks at batch 3.
+
+The pause runs use data whose row sums are exact in BF16 at unit scales. A
+nonzero group holds a single activation of 1, rows 0 to 8 count the groups by
+the bits of their index, and rows 9 and 10 count the two halves of the tile.
+A group that is lost or issued twice therefore changes a result.
+
+The interface first said that after a halt results can still arrive for up
+to one pass, and ``+test=pause`` failed that check. When the end token of a
+short pass issues just after the holding registers are freed, the previous
+pass's last rows are still in the scaler, and the selector may halt right
+after that token. The rest of the previous pass and the whole of the next then
+arrive after ``HALTED`` reads 1. The run saw 6 beats with 4 column blocks at
+batch 4 and ``PAUSE`` written 60 edges after ``START``, and the pause workload
+of the port trace up to 7 with ``r_ready`` low at times. The RTL matched the
+model cycle for cycle in these cases. The interface now allows up to two
+passes (review row P-1), and so does the check, which is judged once at the
+end of the run.
+
+Port trace of the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched model holds ``PAUSE`` and ``HALTED`` as the interface gives
+them: it tracks which block has issued a group and not yet retired its odd
+word, and while paused it leaves every other word out of the window.
+``workload.py --pause`` writes a second stimulus with 420 to 430 pauses,
+``STATUS`` read back to back around each halt and through core resets.
+``tests/trace/trace.mk`` takes the source tree in ``TRACE_SRC`` and the
+workload's options in ``TRACE_OPTIONS``, and each choice needs its own
+``TRACE_DIR``, for example::
+
+   make eco-src
+   make trace TRACE_SRC=build/gemv_engine_eco/src TRACE_DIR=build/trace_eco_pause TRACE_OPTIONS=--pause
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - ``TRACE_SEED``
+     - cycles
+     - jobs checked
+     - ``STATUS`` reads
+     - ``HALTED`` read as 1
+     - result
+   * - sustained
+     - 1, 2, 3
+     - 11,965, 11,873, 11,923
+     - 11 each
+     - 149, 148, 150
+     - 0
+     - no difference on 14 ports, and stimulus and RTL trace equal the
+       base's byte for byte
+   * - ``--pause``
+     - 1
+     - 68,045
+     - 372
+     - 1,624
+     - 490
+     - no difference on 14 ports
+   * - ``--pause``
+     - 2
+     - 68,239
+     - 372
+     - 1,618
+     - 491
+     - no difference on 14 ports
+   * - ``--pause``
+     - 3
+     - 67,683
+     - 372
+     - 1,612
+     - 486
+     - no difference on 14 ports
+
+The sustained workload writes 0x100 to ``CTRL`` once, as the base's check of
+the reserved bit. In the ECO revision this sets ``PAUSE`` for 200 cycles
+before the first job, with no job and no read of ``CTRL`` or ``STATUS`` in
+that time, so the trace cannot show it.
+
+Coverage, mutants and hand-made faults
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These figures were measured before the check above was changed, on a copy in
+which that check only printed its figure. Lines are 100% (647 of 647) and
+branches 100% (292 of 292). The default draw of mutants catches 29 of 30 over
+all modules and 19 of 20 in control logic, with the base's survivors 3 and
+105. Draws 2, 3 and 4 (``--seed``) leave 3, 4 and
+4 survivors, all in base logic, and the base bench on the base RTL leaves the
+same ones, or one more with draw 2. The only mutant of the pause logic that
+survived an earlier bench, ``~(|word_picked)`` inverted in ``block_open``,
+raised ``HALTED`` while a pass's last block waited for its end token. The
+timed passes at batch 3 and 4 were added for it, and it is now caught.
+
+The faults below were applied by hand to a copy of the patched RTL and run
+on ``+test=pause``, ``+test=mixed +seed=3 +pause``, ``+test=axi`` and
+``+test=workload``, and on the pause trace of seed 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - fault
+     - bench
+     - trace
+   * - ``halted`` is ``pause_seen`` alone
+     - ``+test=pause``
+     - 144 differences
+   * - word 1 in the window when word 0 is an odd word
+     - ``+test=pause`` (timed, group 7 zero)
+     - 926 differences
+   * - word 2 never left out
+     - ``+test=pause``
+     - 6,748 differences
+   * - ``PAUSE`` written without ``s_axi_wstrb[1]``
+     - ``+test=axi``
+     - 4 differences
+   * - ``PAUSE`` taken from ``s_axi_wdata[9]``
+     - every pause run and ``+test=axi``
+     - 13,835 differences
+   * - ``pause_seen`` kept through a core reset
+     - ``+test=pause`` (reset table)
+     - 8 differences
+   * - ``block_open`` never set
+     - ``+test=pause`` (timed)
+     - 13,103 differences
+   * - ``block_open`` dropped in a cycle that picks no group
+     - ``+test=pause`` (timed, batch 4)
+     - 10,636 differences
+   * - ``block_open`` not cleared by the end token
+     - not seen
+     - not seen
+
+The last one changes nothing at the ports. The last word of a pass is an odd
+word and retires only with the end token, so in that cycle the term that keeps
+``block_open`` is already 0.
+
+Known weaknesses of the ECO runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Outside the timed dense passes, the bench checks the cycle of a halt only
+  against its bounds. The exact cycle is checked by the port trace, on three
+  seeds.
+* That clearing ``PAUSE`` before the halt lets the selector go on without a
+  gap is checked only by the trace, because the ports do not show whether the
+  halt was reached.
+* The 64-edge bound on a halt with ``r_ready`` high is the bench's own, drawn
+  from section Cycle counts. The interface gives no bound.
+* One random ``+test=mixed`` draw fewer runs on the copy than on the base.
+* The gate-level runs of the bench were not done on the ECO netlist.

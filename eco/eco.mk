@@ -1,14 +1,17 @@
-# Pause ECO: the patched sources, their synthesis, and the ECO on the routed base database
+# Pause ECO: the patched sources, their synthesis, and the ECO on the routed base database.
+# Its stages rerun on the digests of their inputs, as the base's do.
 
 ECO_BUILD := build/gemv_engine_eco
 ECO_SRC := $(ECO_BUILD)/src
+ECO_LOGS := $(ECO_BUILD)/logs
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
 ECO_COPIED := rtl tb model sim tests design.json
+ECO_ENV := BUILD=$(ECO_BUILD)
 
-.PHONY: eco-src eco-synth
+.PHONY: eco-src eco-synth eco-patch eco-route eco-repair eco-final eco-own-checks ci-eco-function ci-eco-early
 
-# The patches apply to a copy, so the base sources and their digests stay as they are
-$(ECO_SRC)/design.json: $(ECO_PATCHES) scripts/eco_design.py $(RTL) $(shell find $(ECO_COPIED) -type f)
+# Patched copy of the sources. The base sources and their digests stay as they are.
+$(ECO_SRC)/design.json: $(ECO_PATCHES) scripts/eco_design.py $(shell find $(ECO_COPIED) -type f)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
@@ -19,10 +22,78 @@ eco-src: $(ECO_SRC)/design.json
 
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
 
-$(ECO_BUILD)/synth.v: $(ECO_SRC)/design.json flow/synth.tcl $(LIB_DIR)/.unpacked
-	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+# Synthesis of the patched RTL and the patch against the routed base
+$(ECO_BUILD)/patch.digest: $(BUILD)/final.digest eco/rtl.patch $(RTL) flow/synth.tcl scripts/eco_patch.py FORCE
+	$(call digest)
+
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/patch.digest | $(ECO_SRC)/design.json $(LIB_DIR)/.unpacked
+	@mkdir -p $(ECO_LOGS) $(ECO_BUILD)/reports
 	SYNTH_FILES="$(ECO_RTL)" SYNTH_OUT=$@ SYNTH_REPORTS=$(ECO_BUILD)/reports \
-	  yosys -c flow/synth.tcl > $(ECO_BUILD)/logs/synth.log
+	  yosys -c flow/synth.tcl > $(ECO_LOGS)/synth.log
 	@grep -E "cells$$|Chip area" $(ECO_BUILD)/reports/synth_stat.txt
 
+$(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/synth.v $(BUILD)/final.v
+	python3 scripts/eco_patch.py --base $(BUILD)/final.v --patched $(ECO_BUILD)/synth.v \
+	  --liberty '$(LIB_DIR)/*_SS_*.lib' --tcl $@ --report $(ECO_BUILD)/reports/patch.txt > $(ECO_LOGS)/patch.log \
+	  || { tail -3 $(ECO_LOGS)/patch.log; exit 1; }
+	@tail -3 $(ECO_LOGS)/patch.log
+
 eco-synth: $(ECO_BUILD)/synth.v
+eco-patch: $(ECO_BUILD)/patch.tcl
+
+# New cells, their clocks and scan, and routing of the changed nets
+$(ECO_BUILD)/route.digest: $(ECO_BUILD)/patch.digest flow/eco_pause.tcl FORCE
+	$(call digest)
+
+$(ECO_BUILD)/route.odb: $(ECO_BUILD)/route.digest | $(ECO_BUILD)/patch.tcl
+	$(ECO_ENV) BASE_DB=$(BUILD)/final.odb $(OPENROAD) flow/eco_pause.tcl > $(ECO_LOGS)/eco_pause.log
+	@grep "^eco_pause:" $(ECO_LOGS)/eco_pause.log
+
+eco-route: $(ECO_BUILD)/route.odb
+
+# Threshold swaps on extracted wires, by the base's repair stage
+$(ECO_BUILD)/eco.digest: $(ECO_BUILD)/route.digest flow/extract.tcl flow/eco.tcl flow/rvt_views.tcl FORCE
+	$(call digest)
+
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.digest $(ECO_BUILD)/route.odb
+	$(ECO_ENV) DB=$(ECO_BUILD)/route.odb SPEF=$(ECO_BUILD)/route.spef $(OPENROAD) flow/extract.tcl > $(ECO_LOGS)/extract_route.log
+	$(ECO_ENV) $(OPENROAD) flow/eco.tcl > $(ECO_LOGS)/eco.log
+	@grep "^eco:" $(ECO_LOGS)/eco.log
+
+eco-repair: $(ECO_BUILD)/eco.odb
+
+# Filler, the final database, DEF and GDS, and the report
+$(ECO_BUILD)/final.digest: $(ECO_BUILD)/eco.digest flow/final.tcl flow/stream_gds.py FORCE
+	$(call digest)
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.digest $(ECO_BUILD)/eco.odb
+	$(ECO_ENV) $(OPENROAD) flow/final.tcl > $(ECO_LOGS)/final.log
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb
+	$(PYTHON_EXE) flow/stream_gds.py gemv_engine $(ECO_BUILD)/final.def $@ > $(ECO_LOGS)/stream_gds.log
+
+$(ECO_BUILD)/reports/final.summary.txt: $(ECO_BUILD)/final.odb flow/report_final.tcl flow/rvt_views.tcl constraints/gemv_engine_func.sdc
+	$(ECO_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/report_final.tcl > $(ECO_LOGS)/report_final.log
+	@cat $@
+
+eco-final: $(ECO_BUILD)/final.gds $(ECO_BUILD)/reports/final.summary.txt
+
+# The project's own checks on the ECO revision. The selector loop must meet setup, and the floorplan
+# is the base's.
+eco-own-checks: eco-final
+	$(MAKE) -k own-checks BUILD=$(ECO_BUILD) LIB_DIR=$(LIB_DIR) CHECKS=build/checks_eco \
+	  CHECK_DESIGN=$(ECO_SRC)/design.json CLOCK_DBS=$(ECO_BUILD)/final.odb \
+	  X_NETLISTS="$(ECO_BUILD)/synth.v $(ECO_BUILD)/final.v" FLOORPLAN_REF=$(BUILD)/floorplan.odb \
+	  SELECTOR_LIMIT_PS=0
+
+# The ECO's netlist and SPEF are written by the rules of final.odb and of its report
+$(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb
+$(ECO_BUILD)/final.spef: $(ECO_BUILD)/reports/final.summary.txt
+
+# CI on the ECO revision: its bench, coverage and mutants on the patched RTL, and the early checks
+# of its constraints on its synthesized netlist
+ci-eco-function: $(ECO_SRC)/design.json
+	signoff run signoff/gemv_engine_eco.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_eco_function
+
+ci-eco-early: $(ECO_BUILD)/synth.v
+	signoff run signoff/gemv_engine_eco.toml --early $(ECO_BUILD)/synth.v --out $(SIGNOFF_OUT)/ci_eco_early

@@ -1,5 +1,5 @@
 # Setup slack of the selector loop at SS, on extracted wires
-set limit_ps 60.0
+set limit_ps [expr {[info exists ::env(LIMIT_PS)] ? $::env(LIMIT_PS) : 60.0}]
 
 set path $::env(DB)
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "[file rootname $path].spef"}]

@@ -9,7 +9,8 @@ CHECK_RUN := scripts/run_check.sh
 CHECK_OPENROAD := openroad -no_init -exit -threads 3
 CHECK_IVERILOG := iverilog -g2012 -I scripts
 CHECK_MACROS := sim/fakeram7_64x256.v sim/fakeram_256x128.v
-CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') $(CHECK_MACROS)
+CHECK_DESIGN ?= design.json
+CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["files"]))') $(CHECK_MACROS)
 
 # Inputs. The checks never build them: a missing one fails its check. A routed database in
 # CLOCK_DBS is timed on the SPEF of the same name beside it.
@@ -20,6 +21,8 @@ CLOCK_DBS ?= $(BUILD)/cts.odb $(BUILD)/final.odb
 FLOORPLAN_DB ?= $(BUILD)/final.odb
 SELECTOR_DB ?= $(BUILD)/final.odb
 SELECTOR_SPEF ?= $(BUILD)/final.spef
+SELECTOR_LIMIT_PS ?= 60
+FLOORPLAN_REF ?= $(BUILD)/floorplan.odb
 
 # Good inputs that the bad cases are made from. All but the clock tree and selector cases exist
 # once the flow has reached global placement.
@@ -82,7 +85,7 @@ scan-shift: $(CHECKS)/cells.v
 # Floorplan, pin sides and scan chains on the final database
 floorplan-final:
 	$(CHECK_RUN) pass FLOORPLAN $(CHECKS)/floorplan/final.log 600 \
-	  env DB=$(FLOORPLAN_DB) FLOORPLAN=$(BUILD)/floorplan.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+	  env DB=$(FLOORPLAN_DB) FLOORPLAN=$(FLOORPLAN_REF) $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 
 # SLVT share
 vt-share:
@@ -108,7 +111,7 @@ clock-tree-ff-%:
 # Setup slack of the selector loop at SS, kept for the ECO
 selector-loop:
 	$(CHECK_RUN) pass SELECTOR $(CHECKS)/selector/selector.log 900 \
-	  env DB=$(SELECTOR_DB) SPEF=$(SELECTOR_SPEF) $(CHECK_OPENROAD) scripts/check_selector_loop.tcl
+	  env DB=$(SELECTOR_DB) SPEF=$(SELECTOR_SPEF) LIMIT_PS=$(SELECTOR_LIMIT_PS) $(CHECK_OPENROAD) scripts/check_selector_loop.tcl
 
 # Every check above must fail on a bad input, and for the reason the case was made for
 #   $(call expect_text,TEXT,LOG)

@@ -1,0 +1,10 @@
+# Timing model of one level at one corner
+source flow/handoff_load.tcl
+
+# Functional constraints, from a copy without set_driving_cell. write_timing_model counts the
+# clock port's driving cell into every arc, so the view is written without it.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name $::env(LIBRARY) -cell_name [$block getName] $::env(OUT)

@@ -59,7 +59,7 @@ after.
 | `flow/` | synthesis, floorplan, power grid, placement, scan, clock tree, routing and repair scripts |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, limits and open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the run table, run records and the layout picture |
 
 ## Tools
