@@ -42,12 +42,18 @@ eco-synth: $(ECO_BUILD)/synth.v
 eco-patch: $(ECO_BUILD)/patch.tcl
 
 # New cells, their clocks and scan, and routing of the changed nets
-$(ECO_BUILD)/route.digest: $(ECO_BUILD)/patch.digest flow/eco_pause.tcl FORCE
+# Markers that the router leaves go to at most two more rounds on the nets around them
+$(ECO_BUILD)/route.digest: $(ECO_BUILD)/patch.digest flow/eco_pause.tcl flow/eco_route.tcl flow/eco_reroute.tcl FORCE
 	$(call digest)
 
 $(ECO_BUILD)/route.odb: $(ECO_BUILD)/route.digest | $(ECO_BUILD)/patch.tcl
 	$(ECO_ENV) BASE_DB=$(BUILD)/final.odb $(OPENROAD) flow/eco_pause.tcl > $(ECO_LOGS)/eco_pause.log
-	@grep "^eco_pause:" $(ECO_LOGS)/eco_pause.log
+	@grep -E "^eco_(pause|route):" $(ECO_LOGS)/eco_pause.log
+	for round in 1 2; do \
+	  grep -q "violation type" $(ECO_BUILD)/reports/eco_pause.drc.rpt 2>/dev/null || break; \
+	  $(ECO_ENV) $(OPENROAD) flow/eco_reroute.tcl > $(ECO_LOGS)/eco_reroute_$$round.log || exit 1; \
+	  grep -E "^eco_re?route:" $(ECO_LOGS)/eco_reroute_$$round.log; \
+	done
 
 eco-route: $(ECO_BUILD)/route.odb
 

@@ -167,7 +167,7 @@ diff -ruN a/rtl/skip_selector.sv b/rtl/skip_selector.sv
  
    always_comb begin
      for (int k = 0; k < 3; k++) begin
-@@ -222,6 +238,31 @@
+@@ -222,6 +238,27 @@
      end
    end
  
@@ -177,12 +177,8 @@ diff -ruN a/rtl/skip_selector.sv b/rtl/skip_selector.sv
 +  logic [2:0] word_closes;
 +  logic       picked_after_close;
 +
-+  always_comb begin
-+    for (int k = 0; k < 3; k++) begin
-+      word_picked[k] = |picked[4*k +: 4];
-+      word_closes[k] = retire[k] & entry_index[k][0];
-+    end
-+  end
++  assign word_picked = {|picked[11:8], |picked[7:4], |picked[3:0]};
++  assign word_closes = retire & {entry_index[2][0], entry_index[1][0], entry_index[0][0]};
 +
 +  assign picked_after_close = (word_picked[2] & ~word_closes[2]) | (word_picked[1] & ~word_closes[1] & ~word_closes[2]) | (word_picked[0] & ~(|word_closes));
 +

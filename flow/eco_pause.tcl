@@ -107,9 +107,14 @@ if {[llength $squares] != 2} { error "eco_pause: found [llength $squares] ECO sq
 set is_new {}
 foreach inst $new_cells { dict set is_new [$inst getName] 1 }
 
+# A new flop follows the cells that read it, since its output starts a cycle and its input ends one
+# that has time to spare (pause_seen, placed between its reader and its source, cost the loop 60 ps
+# of wire in pause-9).
 proc neighbours {inst} {
   set points {}
+  set flop [string match SDFH* [[$inst getMaster] getName]]
   foreach iterm [$inst getITerms] {
+    if {$flop && ![$iterm isOutputSignal]} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     if {[$net getITermCount] > 40} continue
@@ -170,7 +175,8 @@ puts "eco_pause: $in_square of [llength $new_cells] new cells aimed at an ECO sq
 
 # Clocks and scan
 # A new flop takes the clock leaf, scan enable and chain position of the nearest base flop that
-# has the same ungated clock. It goes into the chain just ahead of that flop.
+# has the same ungated clock. It goes into the chain just ahead of that flop, whose scan input then
+# reads the new flop's output, as every link of the base's chains does.
 proc clock_root {net} {
   for {set step 0} {$step < 40} {incr step} {
     if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
@@ -214,18 +220,27 @@ foreach entry $new_flops {
   [$neighbour findITerm SI] disconnect
   [$flop findITerm SI] connect $chain_in
   touch $chain_in
-  set chain_link [odb::dbNet_create $block [$flop getName]_scan]
-  [$flop findITerm QN] connect $chain_link
-  [$neighbour findITerm SI] connect $chain_link
-  touch $chain_link
+  set output [[$flop findITerm QN] getNet]
+  [$neighbour findITerm SI] connect $output
+  touch $output
   puts "eco_pause: [$flop getName] on the $clock leaf [[[$neighbour findITerm CLK] getNet] getName], in the chain ahead of [$neighbour getName]"
 }
 
-# Constant pins of the new flops are on the new nets above, so nothing is left open
+# Every pin of a new cell is on a net, and every input is driven
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ne "SIGNAL"} continue
-    if {[$iterm getNet] eq "NULL"} { error "eco_pause: [$inst getName]/[[$iterm getMTerm] getName] is open" }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { error "eco_pause: [$inst getName]/[[$iterm getMTerm] getName] is open" }
+    if {![$iterm isInputSignal]} continue
+    set driven 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driven 1 }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { set driven 1 }
+    }
+    if {!$driven} { error "eco_pause: [$inst getName]/[[$iterm getMTerm] getName] is undriven" }
   }
 }
 global_connect
@@ -252,110 +267,10 @@ foreach inst $new_cells {
 }
 close $report
 
-# Routing of the changed nets only
-# Left to itself, the detailed router reworks every net of the block (pause-1: 23 GB, 318 markers at
-# 40% of its first pass). Every other signal net is held instead: its wires are copied into special
-# wires, which both routers take as fixed metal, and the net stays special until routing ends. The
-# router deletes the wires of every net it reads, so each held net's own wire is detached meanwhile
-# (pause-4 lost them all). A held net with metal on M1 to M3 over a new cell is routed again too,
-# since a new cell under a wire left end-of-line markers against it (pause-4).
-foreach net [dict values $touched_nets] {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-
-set margin [expr {int(0.2 * $dbu)}]
-set cell_boxes {}
-foreach inst $new_cells {
-  set box [$inst getBBox]
-  lappend cell_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-}
-
-proc over_new_cell {layer x0 y0 x1 y1} {
-  if {[lsearch {M1 M2 M3} $layer] < 0} { return 0 }
-  foreach box $::cell_boxes {
-    lassign $box bx0 by0 bx1 by1
-    if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} { return 1 }
-  }
-  return 0
-}
-
-set held {}
-set released 0
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched_nets [$net getName]]} continue
-  $net clearGuides
-  set wire [$net getWire]
-  set shapes {}
-  set covers 0
-  if {$wire ne "NULL"} {
-    set paths [odb::dbWirePathItr]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} { set via [$shape getVia] }
-          lappend shapes [list via $via {*}[$shape getViaXY]]
-        } else {
-          set layer [$shape getTechLayer]
-          set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-          if {[over_new_cell [$layer getName] {*}$box]} { set covers 1 }
-          lappend shapes [list wire $layer {*}$box]
-        }
-      }
-    }
-  }
-  if {$covers} {
-    odb::dbWire_destroy $wire
-    touch $net
-    incr released
-    continue
-  }
-  set swire ""
-  if {$wire ne "NULL"} {
-    set swire [odb::dbSWire_create $net ROUTED]
-    foreach shape $shapes { odb::dbSBox_create $swire {*}[lrange $shape 1 end] NONE }
-    $wire detach
-  }
-  $net setSpecial
-  lappend held [list $net $swire $wire]
-}
-puts "eco_pause: [llength $held] nets held, $released released from under new cells, [dict size $touched_nets] nets to route"
-
-# The base's access points go, since the router's write-back of new ones crashed on them once
-# instances had been removed (pause-3).
-foreach access_point [$block getAccessPoints] { odb::dbAccessPoint_destroy $access_point }
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
-}
-
-global_route -verbose
-detailed_route \
-  -output_drc $stem.drc.rpt \
-  -drc_report_iter_step 5 \
-  -droute_end_iter 16 \
-  -or_seed 1 \
-  -verbose 1
-
-foreach entry $held {
-  lassign $entry net swire wire
-  if {$swire ne ""} {
-    odb::dbSWire_destroy $swire
-    $wire attach $net
-  }
-  $net clearSpecial
-}
-
-# Every net with two or more pins has its wire again
-set open_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-  if {[$net getITermCount] + [$net getBTermCount] > 1} { incr open_nets }
-}
-if {$open_nets} { puts "eco_pause: $open_nets nets with two or more pins have no wire" }
+# Routing of the changed nets only. Base nets near the new cells keep their wires: rerouted, a scan
+# input beside the selector came out shorter and lost 15 ps of hold (pause-7). Markers that this
+# leaves are routed again with their neighbours by flow/eco_reroute.tcl.
+source flow/eco_route.tcl
+route_changed_nets [dict values $touched_nets] {} $stem.drc.rpt
 
 write_db $build/route.odb

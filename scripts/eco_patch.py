@@ -438,23 +438,29 @@ def main():
                 return net
         return None
 
-    # Gating cells: gated = valid and not stall
+    # Gating cells: gated = valid and not stall. Every input comes straight from a flop, and
+    # entry_index[0] and the valid bits each pass one gate before the base's logic, which keeps
+    # the stall term to one level of the loop (pause-5 lost 79 ps at SS through three).
     pause_seen_n = qn_of("gemv_datapath.selector.pause_seen")
     block_open_n = qn_of("gemv_datapath.selector.block_open")
     index_low_n = qn_of("gemv_datapath.selector.entry_index[0]")
-    add("INVx1_ASAP7_75t_L", {"A": pause_seen_n, "Y": "eco_pause_seen"})
-    add("INVx1_ASAP7_75t_L", {"A": block_open_n, "Y": "eco_block_open"})
-    add("AND2x2_ASAP7_75t_L", {"A": "eco_pause_seen", "B": block_open_n, "Y": "eco_stall_0"})
-    add("NAND2x1_ASAP7_75t_L", {"A": "eco_block_open", "B": index_low_n, "Y": "eco_closed_or_odd"})
-    add("AND2x2_ASAP7_75t_L", {"A": "eco_pause_seen", "B": "eco_closed_or_odd", "Y": "eco_stall_1"})
-    stall_nets = ["eco_stall_0", "eco_stall_1", "eco_pause_seen"]
     valid_n = [qn_of("gemv_datapath.selector.entry_valid[%d]" % k) for k in range(3)]
-    for k in range(3):
-        polarities = {inverted for _, _, _, kk, inverted in moved if kk == k}
-        if False in polarities:
-            add("NOR2x1_ASAP7_75t_L", {"A": valid_n[k], "B": stall_nets[k], "Y": "eco_valid_gated_%d" % k})
-        if True in polarities:
-            add("OR2x2_ASAP7_75t_L", {"A": valid_n[k], "B": stall_nets[k], "Y": "eco_valid_gated_n_%d" % k})
+    add("INVx2_ASAP7_75t_L", {"A": pause_seen_n, "Y": "eco_pause_seen"})
+    polarities = [{inverted for _, _, _, kk, inverted in moved if kk == k} for k in range(3)]
+    if True in polarities[0]:
+        add("AO21x2_ASAP7_75t_L", {"A1": "eco_pause_seen", "A2": block_open_n, "B": valid_n[0], "Y": "eco_valid_gated_n_0"})
+    if False in polarities[0]:
+        add("AOI21x1_ASAP7_75t_L", {"A1": "eco_pause_seen", "A2": block_open_n, "B": valid_n[0], "Y": "eco_valid_gated_0"})
+    if polarities[1]:
+        add("AOI21x1_ASAP7_75t_L", {"A1": "eco_pause_seen", "A2": block_open_n, "B": valid_n[1], "Y": "eco_word_1_kept"})
+    if True in polarities[1]:
+        add("OAI21x1_ASAP7_75t_L", {"A1": pause_seen_n, "A2": index_low_n, "B": "eco_word_1_kept", "Y": "eco_valid_gated_n_1"})
+    if False in polarities[1]:
+        add("OA21x2_ASAP7_75t_L", {"A1": pause_seen_n, "A2": index_low_n, "B": "eco_word_1_kept", "Y": "eco_valid_gated_1"})
+    if True in polarities[2]:
+        add("OR2x2_ASAP7_75t_L", {"A": valid_n[2], "B": "eco_pause_seen", "Y": "eco_valid_gated_n_2"})
+    if False in polarities[2]:
+        add("NOR2x1_ASAP7_75t_L", {"A": valid_n[2], "B": "eco_pause_seen", "Y": "eco_valid_gated_2"})
 
     # Cones of the new registers' next state, copied down to nets that the base has
     def refresh_signatures(extra):

@@ -73,7 +73,7 @@ from `signoff` counts as signed off.
 
 The test command, which CI runs, is:
 
-    make ci
+    make -j3 ci
 
 It runs `signoff run signoff/gemv_engine.toml --only
 lock,design,bench,coverage,mutants` (coverage at 90% of lines and branches),
