@@ -184,8 +184,8 @@ SIGNOFF_OUT := build/signoff
 # Full sign-off of both revisions: every stage to GDS, the command, then the project's own checks
 signoff: final eco-final
 	status=0; \
-	signoff run signoff/gemv_engine.toml -j 8 --out $(SIGNOFF_OUT)/gemv_engine || status=1; \
-	signoff run signoff/gemv_engine_eco.toml -j 8 --out $(SIGNOFF_OUT)/gemv_engine_eco || status=1; \
+	signoff run signoff/gemv_engine.toml --release -j 8 --out $(SIGNOFF_OUT)/gemv_engine || status=1; \
+	signoff run signoff/gemv_engine_eco.toml --release -j 8 --out $(SIGNOFF_OUT)/gemv_engine_eco || status=1; \
 	$(MAKE) -k own-checks trace || status=1; \
 	$(MAKE) -k eco-own-checks || status=1; \
 	exit $$status

@@ -604,7 +604,8 @@ every base file and digest alone, so make still rebuilds the base exactly.
    registers keep their RTL names, as the base's do.
 2. ``scripts/eco_patch.py`` works out the netlist change. It simulates the base
    netlist and the patched netlist from the same random register and input
-   values (1,024 draws at a time) and lists the registers whose next state
+   values (4,096 draws at a time, with the AXI4-Lite addresses drawn mostly
+   from the register offsets) and lists the registers whose next state
    differs, and those that read a new register. The stall term is built once,
    from the new registers, and the base gates that read ``entry_valid[0..2]``
    in the window's part are moved onto the gated copies. Which readers move is
@@ -624,8 +625,8 @@ every base file and digest alone, so make still rebuilds the base exactly.
    chain just ahead of it. Only the changed nets are routed. Every other net
    is held as fixed metal while both routers run, so the base's wires stay as
    they were.
-4. A marker that the router leaves is routed again with the nets within 1 µm
-   of it, for at most two more rounds (``flow/eco_reroute.tcl``).
+4. A marker that the router leaves is routed again with the nets within
+   2.5 µm of it, for at most three more rounds (``flow/eco_reroute.tcl``).
 5. The base's repair, filler and report stages run on the ECO's database.
 
 In run ``pause-8`` the patch added 91 cells (3 flops) and removed 8 dead ones,

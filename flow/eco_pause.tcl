@@ -245,7 +245,9 @@ foreach inst $new_cells {
 }
 global_connect
 
-# Legalization moves only the new cells
+# Legalization moves only the new cells, and keeps a free site on each side of them for the
+# router's access to their pins, which the selector's crowded rows left short (pause-11)
+foreach inst $new_cells { dpl::set_padding_inst $inst 1 1 }
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $is_new [$inst getName]]} continue
@@ -267,10 +269,17 @@ foreach inst $new_cells {
 }
 close $report
 
-# Routing of the changed nets only. Base nets near the new cells keep their wires: rerouted, a scan
-# input beside the selector came out shorter and lost 15 ps of hold (pause-7). Markers that this
-# leaves are routed again with their neighbours by flow/eco_reroute.tcl.
+# Routing of the changed nets only, and of base nets with metal over a new cell. Base nets merely
+# near the new cells keep their wires: rerouted, a scan input beside the selector came out shorter
+# and lost 15 ps of hold (pause-7). Markers that this leaves are routed again with their neighbours
+# by flow/eco_reroute.tcl.
+set cell_boxes {}
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 source flow/eco_route.tcl
-route_changed_nets [dict values $touched_nets] {} $stem.drc.rpt
+route_changed_nets [dict values $touched_nets] $cell_boxes 0.0 $::env(PATCHES) $stem.router.rpt
 
 write_db $build/route.odb
+write_def $build/route.def

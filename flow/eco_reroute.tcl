@@ -1,4 +1,5 @@
-# Second round of the ECO's routing: the nets on the router's markers, and held nets near them
+# Another round of the ECO's routing: the nets on the router's markers, and held nets within 2.5 um.
+# With 1 um, four markers stayed beside the new flops after two rounds (pause-11).
 source flow/setup.tcl
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_db $build/route.odb
@@ -27,6 +28,7 @@ file rename -force $stem.drc.rpt $stem.drc.before_reroute.rpt
 puts "eco_reroute: [llength $boxes] markers on [dict size $nets] nets"
 
 source flow/eco_route.tcl
-route_changed_nets [dict values $nets] $boxes $stem.drc.rpt
+route_changed_nets [dict values $nets] $boxes 2.5 $::env(PATCHES) $stem.router.rpt
 
 write_db $build/route.odb
+write_def $build/route.def

@@ -1,14 +1,38 @@
 # Routing of a set of nets on a routed database, with every other net held as fixed metal
 #
 # Left to itself, the detailed router reworks every net of the block (pause-1: 23 GB, 318 markers at
-# 40% of its first pass). Every other signal net is held instead: its wires are copied into special
-# wires, which both routers take as fixed metal, and the net stays special until routing ends. The
-# router deletes the wires of every net it reads, so each held net's own wire is detached meanwhile
-# (pause-4 lost them all). A held net with metal on M1 to M3 within 1 um of a given box (a marker of
-# an earlier round) is routed again too, which cleared the last short of pause-7.
-proc route_changed_nets {nets boxes drc_report} {
+# 40% of its first pass). Every other signal net is held instead: its wires, and its vias (as the
+# boxes of their layers) and the router's patches as the DEF gives them, are copied into special
+# wires, which both routers take as fixed metal, and the net
+# stays special until routing ends. The router deletes the wires of every net it reads, so each held
+# net's own wire is detached meanwhile (pause-4 lost them all). A held net with metal on M1 to M3 over
+# a given box (a new cell), or within the margin of one (a marker of an earlier round), is routed
+# again instead. The router takes no corner spacing against special wires (pause-11 left it with 4
+# markers and sign-off with 170), so flow/eco_check.tcl checks the result with every net regular.
+proc route_changed_nets {nets boxes margin_um patch_file router_report} {
   set block [ord::get_db_block]
-  set margin [expr {int(1.0 * [$block getDbUnitsPerMicron])}]
+  set tech [[ord::get_db] getTech]
+  set margin [expr {int($margin_um * [$block getDbUnitsPerMicron])}]
+
+  # Vias and patches, from the DEF of the same database
+  set extras {}
+  set file [open $patch_file]
+  foreach line [split [read $file] "\n"] {
+    if {$line eq ""} continue
+    lassign $line name kind a b c d e
+    if {$kind eq "rect"} {
+      dict lappend extras $name [list [$tech findLayer $a] $b $c $d $e]
+      continue
+    }
+    set via [$tech findVia $a]
+    if {$via eq "NULL"} { set via [$block findVia $a] }
+    if {$via eq "NULL"} { error "eco_route: no via $a" }
+    foreach box [$via getBoxes] {
+      dict lappend extras $name [list [$box getTechLayer] [expr {$b + [$box xMin]}] [expr {$c + [$box yMin]}] \
+        [expr {$b + [$box xMax]}] [expr {$c + [$box yMax]}]]
+    }
+  }
+  close $file
   set near {}
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
@@ -37,26 +61,16 @@ proc route_changed_nets {nets boxes drc_report} {
       while {[$paths getNextPath $path]} {
         while {[$paths getNextShape $path_shape]} {
           set shape [$path_shape cget -shape]
-          if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} { set via [$shape getVia] }
-            lappend shapes [list $via {*}[$shape getViaXY]]
-            continue
-          }
-          set layer [$shape getTechLayer]
-          set x0 [$shape xMin]
-          set y0 [$shape yMin]
-          set x1 [$shape xMax]
-          set y1 [$shape yMax]
-          lappend shapes [list $layer $x0 $y0 $x1 $y1]
-          if {$covers || [lsearch {M1 M2 M3} [$layer getName]] < 0} continue
-          foreach box $near {
-            lassign $box bx0 by0 bx1 by1
-            if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
-              set covers 1
-              break
-            }
-          }
+          if {[$shape isVia]} continue
+          set rect [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          lappend shapes $rect
+          if {!$covers} { set covers [near_box $near {*}$rect] }
+        }
+      }
+      if {[dict exists $extras [$net getName]]} {
+        foreach rect [dict get $extras [$net getName]] {
+          lappend shapes $rect
+          if {!$covers} { set covers [near_box $near {*}$rect] }
         }
       }
     }
@@ -75,7 +89,7 @@ proc route_changed_nets {nets boxes drc_report} {
     $net setSpecial
     lappend held [list $net $swire $wire]
   }
-  puts "eco_route: [llength $held] nets held, [dict size $routed] nets to route, $released of them near the given boxes"
+  puts "eco_route: [llength $held] nets held, [dict size $routed] nets to route, $released of them over or near the given boxes"
 
   # The base's access points go, since the router's write-back of new ones crashed on them once
   # instances had been removed (pause-3).
@@ -86,7 +100,7 @@ proc route_changed_nets {nets boxes drc_report} {
 
   global_route -verbose
   detailed_route \
-    -output_drc $drc_report \
+    -output_drc $router_report \
     -drc_report_iter_step 5 \
     -droute_end_iter 16 \
     -or_seed 1 \
@@ -107,4 +121,13 @@ proc route_changed_nets {nets boxes drc_report} {
     if {[$net getITermCount] + [$net getBTermCount] > 1} { incr open_nets }
   }
   if {$open_nets} { puts "eco_route: $open_nets nets with two or more pins have no wire" }
+}
+
+proc near_box {boxes layer x0 y0 x1 y1} {
+  if {[lsearch {M1 V1 M2 V2 M3} [$layer getName]] < 0} { return 0 }
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} { return 1 }
+  }
+  return 0
 }

@@ -84,3 +84,23 @@ Routing
        two nets and 39 neighbours cleared it. Setup -34.5 ps at SS before
        repair, +6.0 ps after 131 swaps. Hold at FF -3.3 ps after repair, on
        one scan input that had been rerouted shorter
+   * - ``pause-8``
+     - the first ``make eco-final``
+     - 0 markers after a second round. Sign-off's structure check found three
+       undriven pins: the scan insertion had moved each new flop's output onto
+       a new chain net. Icarus also refused the RTL patch's loop over
+       ``entry_index[k][0]``
+   * - ``pause-9``
+     - the chain reads the flop's own output net, the loop written as vector
+       assigns, and the stage stops on an undriven pin of a new cell
+     - setup -171.8 ps at SS before repair and -13.8 ps after 355 swaps.
+       ``pause_seen`` sat between its reader and its source, 35 µm from the
+       gating cells, behind an ``INVx1`` with five loads
+   * - ``pause-10``
+     - new flops placed by their readers, and an ``INVx2``
+     - 0 markers in one round, setup +5.8 ps and hold +3.0 ps at FF after 341
+       swaps. Sign-off failed equivalence on ``axi_regfile.pause`` (its cone
+       had been matched on draws that hardly ever addressed ``CTRL``), and found
+       54 corner-spacing markers and 5 shorts at held nets' via pads and over
+       the new flops, which the router had not reported
+

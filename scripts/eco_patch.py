@@ -14,7 +14,7 @@ import random
 import re
 import sys
 
-WIDTH = 1024
+WIDTH = 4096
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK"}
 SEQUENTIAL = ("DFF", "SDF", "ICG", "fakeram")
 PASS_THROUGH = ("BUF", "INV", "HB")
@@ -266,6 +266,14 @@ def main():
                 ports.setdefault(net, generator.getrandbits(WIDTH))
                 values[net] = ports[net]
             return values
+
+        # Register addresses in most draws, since a random address decodes to a register about once
+        # in 1,024 draws, and a cone matched on those draws proved wrong at CTRL (pause-10)
+        offsets = [0x000, 0x004, 0x008, 0x00C] + [0x040 + 4 * k for k in range(4)] + [0x080 + 4 * k for k in range(16)]
+        for bus in ("s_axi_awaddr", "s_axi_araddr"):
+            addresses = [generator.choice(offsets) if generator.random() < 0.75 else generator.getrandbits(12) for _ in range(WIDTH)]
+            for bit in range(12):
+                ports["%s[%d]" % (bus, bit)] = sum(((address >> bit) & 1) << draw_index for draw_index, address in enumerate(addresses))
 
         base_sources = sources(base, base_registers)
         patched_value = patched.simulate(sources(patched, patched_registers))

@@ -16,8 +16,8 @@ gds = "build/gemv_engine_eco/final.gds"
 [frozen]
 start = "build/gemv_engine/final.odb"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
-except = ["eco_*"]
-reason = "the ECO is a script on the routed base, which keeps the clock tree, the pins, their order and the outline; its three new flops (eco_*) are the only new sinks of the clock tree"
+except = ["axi_regfile.pause*", "gemv_datapath.selector.pause_seen*", "gemv_datapath.selector.block_open*"]
+reason = "the ECO is a script on the routed base, which keeps the clock tree, the pins, their order and the outline; its three new flops (the pause bit, its clk copy and the open-block flag) are the only new sinks of the clock tree"
 
 # At most 300 cells added or moved
 [[goal]]
