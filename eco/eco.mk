@@ -24,6 +24,7 @@ ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_
 
 # Synthesis of the patched RTL and the patch against the routed base
 $(ECO_BUILD)/patch.digest: $(BUILD)/final.digest eco/rtl.patch $(RTL) flow/synth.tcl scripts/eco_patch.py FORCE
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	$(call digest)
 
 $(ECO_BUILD)/synth.v: $(ECO_BUILD)/patch.digest | $(ECO_SRC)/design.json $(LIB_DIR)/.unpacked
