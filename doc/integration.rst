@@ -281,11 +281,16 @@ The base revision is the one described here. In it ``CTRL.PAUSE`` and
 ``STATUS.HALTED`` (bit 8 of each) are reserved and read 0, and a write to
 ``PAUSE`` is ignored.
 
-The pause revision adds ``CTRL.PAUSE``, which halts the selector at the next
-64-column boundary, and ``STATUS.HALTED``, which reports the halt. The change
-is about 60 gates and three flops, made by an ECO script on the routed base
-database. It keeps the pins, the outline, the macros and the clock tree of the
-base, and the pin order and supply pins above hold for both revisions. The new
-flops hang on existing clock leaves and join existing scan chains, and a chain
-that gains an odd number of flops changes its polarity at ``scan_out``. Both
-revisions ship.
+The pause revision (``gemv_engine_eco``) adds ``CTRL.PAUSE``, which halts the
+selector at the next 64-column boundary, and ``STATUS.HALTED``, which reports
+the halt (*Barwon-GEMV interface*, section Pause). With ``PAUSE`` at 0 it is
+cycle-exact with the base at every port. It is made by an ECO script on the
+routed base database and keeps the pins, their order, the outline, the macros
+and the clock tree, so the pin order, the supply pins and the clock figures
+above hold for both revisions, within the ECO's own figures in the README.
+The three new flops hang on existing clock leaves. The ``axi_clk`` flop joins
+chain 6 or 7 and the two ``clk`` flops join chains 0 to 5, each just ahead of
+the base flop nearest to it. A chain that gains an odd number of flops
+changes its polarity at ``scan_out``, so the chip's test patterns must come
+from the revision's own netlist. Both revisions ship, each with its own views
+from ``make handoff``.

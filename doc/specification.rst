@@ -625,17 +625,12 @@ every base file and digest alone, so make still rebuilds the base exactly.
    chain just ahead of it. Only the changed nets are routed. Every other net
    is held as fixed metal while both routers run, so the base's wires stay as
    they were.
-4. A marker that the router leaves is routed again with the nets within
-   2.5 µm of it, for at most three more rounds (``flow/eco_reroute.tcl``).
+4. The router takes no corner spacing against the held metal, so the routed
+   database is checked over the whole die with every net regular
+   (``drt::check_drc``), and the markers that the base's own check lacks are
+   reported. Routing again the nets around them made them worse, so they are
+   left to sign-off (run record *Pause ECO on the routed base*).
 5. The base's repair, filler and report stages run on the ECO's database.
 
-In run ``pause-8`` the patch added 91 cells (3 flops) and removed 8 dead ones,
-and moved 21 readers of the valid bits. The two routing rounds rerouted 198
-and 64 nets, and the base's swaps repaired the rest (111 cells, 106 of them to
-SLVT). The selector loop's setup slack at SS on extracted wires went from
-91.1 ps in ``final-4`` to 52.8 ps. The ECO squares of the floorplan took 21
-cells, those of the register file's square. Global placement had put the
-selector's loop at the west edge, about 125 µm from the square meant for it,
-so its cells sit among the loop's own cells instead (run record *Pause ECO
-on the routed base*).
+RESULT_PARAGRAPH
 

@@ -43,9 +43,10 @@ eco-synth: $(ECO_BUILD)/synth.v
 eco-patch: $(ECO_BUILD)/patch.tcl
 
 # New cells, their clocks and scan, and routing of the changed nets
-# The routed database is checked over the whole die against the base's own markers, and each new
-# marker goes to another round on the nets around it, three at most
-$(ECO_BUILD)/route.digest: $(ECO_BUILD)/patch.digest flow/eco_pause.tcl flow/eco_route.tcl flow/eco_reroute.tcl \
+# The routed database is checked over the whole die against the base's own markers. Further
+# rounds on the nets around new markers made them worse (release-1: 169 before, 1,198 after one
+# round on 7,752 nets), so the markers are reported and left to sign-off.
+$(ECO_BUILD)/route.digest: $(ECO_BUILD)/patch.digest flow/eco_pause.tcl flow/eco_route.tcl \
   flow/eco_check.tcl scripts/def_patches.py scripts/new_markers.py FORCE
 	$(call digest)
 
@@ -57,15 +58,8 @@ $(ECO_BUILD)/route.odb: $(ECO_BUILD)/route.digest | $(ECO_BUILD)/patch.tcl
 	$(ECO_ENV) BASE_DB=$(BUILD)/final.odb PATCHES=$(ECO_BUILD)/patches.txt $(OPENROAD) flow/eco_pause.tcl > $(ECO_LOGS)/eco_pause.log
 	@grep -E "^eco_(pause|route):" $(ECO_LOGS)/eco_pause.log
 	$(ECO_ENV) DB=$(BUILD)/eco.odb OUT=$(ECO_REPORTS)/base_check.rpt $(OPENROAD) flow/eco_check.tcl > $(ECO_LOGS)/base_check.log
-	for round in 1 2 3 4; do \
-	  $(ECO_ENV) DB=$(ECO_BUILD)/route.odb OUT=$(ECO_REPORTS)/eco_check.rpt $(OPENROAD) flow/eco_check.tcl > $(ECO_LOGS)/eco_check_$$round.log || exit 1; \
-	  python3 scripts/new_markers.py $(ECO_REPORTS)/base_check.rpt $(ECO_REPORTS)/eco_check.rpt $(ECO_REPORTS)/eco_pause.drc.rpt || exit 1; \
-	  grep -q "violation type" $(ECO_REPORTS)/eco_pause.drc.rpt || break; \
-	  [ $$round -lt 4 ] || break; \
-	  python3 scripts/def_patches.py $(ECO_BUILD)/route.def $(ECO_BUILD)/patches.txt || exit 1; \
-	  $(ECO_ENV) PATCHES=$(ECO_BUILD)/patches.txt $(OPENROAD) flow/eco_reroute.tcl > $(ECO_LOGS)/eco_reroute_$$round.log || exit 1; \
-	  grep -E "^eco_re?route:" $(ECO_LOGS)/eco_reroute_$$round.log; \
-	done
+	$(ECO_ENV) DB=$(ECO_BUILD)/route.odb OUT=$(ECO_REPORTS)/eco_check.rpt $(OPENROAD) flow/eco_check.tcl > $(ECO_LOGS)/eco_check.log
+	python3 scripts/new_markers.py $(ECO_REPORTS)/base_check.rpt $(ECO_REPORTS)/eco_check.rpt $(ECO_REPORTS)/eco_pause.drc.rpt
 
 eco-route: $(ECO_BUILD)/route.odb
 

@@ -271,8 +271,7 @@ close $report
 
 # Routing of the changed nets only, and of base nets with metal over a new cell. Base nets merely
 # near the new cells keep their wires: rerouted, a scan input beside the selector came out shorter
-# and lost 15 ps of hold (pause-7). Markers that this leaves are routed again with their neighbours
-# by flow/eco_reroute.tcl.
+# and lost 15 ps of hold (pause-7).
 set cell_boxes {}
 foreach inst $new_cells {
   set box [$inst getBBox]

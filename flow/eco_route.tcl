@@ -6,9 +6,9 @@
 # wires, which both routers take as fixed metal, and the net
 # stays special until routing ends. The router deletes the wires of every net it reads, so each held
 # net's own wire is detached meanwhile (pause-4 lost them all). A held net with metal on M1 to M3 over
-# a given box (a new cell), or within the margin of one (a marker of an earlier round), is routed
-# again instead. The router takes no corner spacing against special wires (pause-11 left it with 4
-# markers and sign-off with 170), so flow/eco_check.tcl checks the result with every net regular.
+# a given box (a new cell) is routed again instead. The router takes no corner spacing against
+# special wires (pause-11 left it with 4 markers and sign-off with 170), so flow/eco_check.tcl
+# checks the result with every net regular.
 proc route_changed_nets {nets boxes margin_um patch_file router_report} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
