@@ -632,5 +632,16 @@ every base file and digest alone, so make still rebuilds the base exactly.
    left to sign-off (run record *Pause ECO on the routed base*).
 5. The base's repair, filler and report stages run on the ECO's database.
 
-RESULT_PARAGRAPH
+In run ``release-1`` the patch added 71 cells (3 flops), removed 5 dead
+ones and moved 21 readers of the valid bits. The routing round rerouted 295
+nets, 145 of them for metal over a new cell, and the base's swaps repaired the
+rest (311 cells, 303 of them to SLVT). Setup at SS on extracted wires went
+from -98.1 ps before the swaps to +5.0 ps, with hold at FF at +2.9 ps. The
+selector loop's setup slack at SS went from 89.1 ps in the base to 60.4 ps,
+on the path from ``pause_seen`` to ``block_open``. The register file's ECO
+square took 11 cells. Global placement had put the selector's loop at the west
+edge, about 125 µm from the square meant for it, so the loop's new cells sit
+among its own cells instead. The check of step 4 found 169 markers beyond
+the base's, which sign-off's routing, DRC and LVS checks also find (run record
+*Pause ECO on the routed base*).
 

@@ -479,4 +479,5 @@ Known weaknesses of the ECO runs
 * The 64-edge bound on a halt with ``r_ready`` high is the bench's own, drawn
   from section Cycle counts. The interface gives no bound.
 * One random ``+test=mixed`` draw fewer runs on the copy than on the base.
-* The gate-level runs of the bench were not done on the ECO netlist.
+* The bench, pause runs included, passes on the ECO's synthesized and final
+  netlists (sign-off's gate-level check in run ``release-1``, 24 of 24 runs).

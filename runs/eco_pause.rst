@@ -103,4 +103,51 @@ Routing
        had been matched on draws that hardly ever addressed ``CTRL``), and found
        54 corner-spacing markers and 5 shorts at held nets' via pads and over
        the new flops, which the router had not reported
+   * - ``pause-11``
+     - vias and patches of held nets, held nets over new cells routed again,
+       a free site beside each new cell
+     - equivalence, structure, frozen and LVS pass. Sign-off's routing check
+       found 170 corner-spacing markers that the router had not reported.
+       ``drt::check_drc`` over the whole die with every net regular found
+       791 markers, 191 of them beyond the 608 that the same check finds on
+       the base (which sign-off passes)
+   * - ``release-1``, first ECO stage
+     - after each round, the whole-die check less the base's markers, and a
+       new round on the nets within 2.5 µm of each new marker
+     - 169 new markers after the first round. The second round routed 7,752
+       nets again and left 1,198, because the router was again blind at the
+       new boundary of the held metal. The rounds were dropped
+   * - ``release-1``
+     - one round and the whole-die check as a report
+     - 295 nets routed, 1 router marker, 169 new markers in the whole-die
+       check. Setup -98.1 ps before repair and +5.0 ps after 311 swaps, hold
+       +2.9 ps at FF. Sign-off: 25 checks pass, among them equivalence,
+       frozen, gate-level simulation and slack; routing (158 markers), DRC
+       (57 corner-to-corner spacing markers on M2 and M3) and LVS (16 shorts)
+       fail
+
+The router takes no corner spacing against special-net metal. That is the
+cause of every marker that sign-off found and the router did not, and we found
+no setting that changes it. Three approaches were tried: the router over every
+net (``pause-1``, which reworks the whole block), the changed nets with every
+other net held (``pause-2`` to ``pause-11``), and held routing with rounds
+chosen by a whole-die check (``release-1``).
+
+Sign-off of ``release-1``'s ECO level, the lines that failed::
+
+   FAIL  drc          3 of 5 items passed, 980 s
+           fail rule/M2.S.6: 33 of 'Min. corner-to-corner spacing between two M2 : 20nm'
+           fail rule/M3.S.6: 24 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+   FAIL  lvs          6 of 7 items passed, 331 s
+           fail shorts: 16 shorts
+   SIGNOFF FAIL gemv_engine_eco (not signed off): 25 passed; failed: drc, lvs; open: routing
+
+The figures of the selector loop, by the project's own check at SS on
+extracted wires: 89.1 ps in the base of ``release-1``, 60.4 ps after the ECO,
+both above the limit (60 ps for the base's provision, 0 for the ECO).
+
+Not done: holding only the nets outside a window around the new cells, so that
+the router sees every net near them, which is the next step. Gate-level runs,
+equivalence and the frozen check passed on every database that sign-off took
+after ``pause-10``.
 

@@ -57,3 +57,15 @@ signoff-3,signoff,7.4,0.0,3.0,,0,7256.4,49146,"make signoff on final-4: every ch
 signoff-4,signoff,7.4,0.0,3.0,,0,7256.4,49146,"SIGNOFF PASS on final-4 with the pending list empty, figures recorded (--record); port skew 20.2 ps, clock-pin slew 32.0 ps at TT, IR drop 2.62% VDD and 2.31% VSS, 0 DRC and router markers, 112.09 mW"
 drc-seed7,signoff,,,,,0,,,"signoff run --only drc --seed 7 on final-4: PASS on another draw of 94 of the 468 windows"
 signoff-5,signoff,5.8,0.0,2.8,,0,7256.4,49146,"make signoff in a clean clone of dbe5bd1 with an empty HOME, every stage from synthesis (route 0 markers after seven passes, eco 175 swaps): SIGNOFF PASS, record within its limits; own checks and port trace pass (selector loop 89.1 ps, trees 321.7 and 336.4 ps)"
+pause-1,eco,,,,,,,,"pause ECO, new cells in the ECO squares, plain detailed_route: stopped, the router reworked every net (23 GB, 318 markers at 40% of its first pass)"
+pause-2,eco,,,,,,,,"every other net held as special wires: DRT-0218 and DRT-0222 (old guides on held nets, one-pin nets left by dead cells)"
+pause-3,eco,,,,,2,,,"guides of held nets cleared, dead cells swept: 2 markers in 5 min, then the router crashed writing access points back"
+pause-4,eco,20.3,,-28.3,,2,,,"base access points cleared first: held nets came back without their wires; setup and hold before repair, from missing wires"
+pause-5,eco,-78.9,,-7.4,,2,,,"held wires detached during routing, nets within 0.2 um of new cells rerouted: 2 markers; before repair (three gates on the stall term)"
+pause-7,eco,6.0,0.0,-3.3,,0,,,"1 um release margin, stall term in one level: 1 short cleared by a second round; after 131 swaps, hold miss on a rerouted scan input"
+pause-8,eco,7.2,0.0,3.0,,0,7375.6,53034,"first make eco-final: sign-off structure found 3 undriven pins (scan insertion moved new flops' outputs); Icarus refused the RTL patch"
+pause-9,eco,-13.8,-18.8,3.0,,0,7373.6,53015,"chain through the flop's own output: setup -171.8 ps before repair; pause_seen 35 um from its readers"
+pause-10,eco,5.8,0.0,3.0,,0,,,"new flops placed by their readers: sign-off failed equivalence on the pause register and found 54 corner-spacing markers and 5 shorts"
+pause-11,eco,6.2,0.0,3.0,,4,,,"patches from the DEF, held nets over new cells rerouted: LVS and equivalence pass; sign-off found 170 corner-spacing markers the router had not reported, and drt::check_drc over the die 191 beyond the base's own"
+release-1,signoff,5.8,0.0,2.8,,0,7256.4,49146,"make signoff in a clean clone of 2e7b361 (base stages built from synthesis in signoff-5, inputs unchanged): base SIGNOFF PASS with --release, own checks and port trace pass (selector loop 89.1 ps)"
+release-1-eco,signoff,5.0,0.0,2.9,,57,7263.0,49212,"same clone, ECO level: 71 cells added, 0 moved, 295 nets routed, 311 swaps; SIGNOFF FAIL on routing (158 markers, open), DRC (57 corner spacing) and LVS (16 shorts); 25 checks pass incl. equivalence, frozen, gatesim, slack; own checks pass (selector loop 60.4 ps)"

@@ -9,42 +9,57 @@ A skip selector drops all-zero activation groups and issues two groups a cycle
 into 16 carry-save lanes, and one shared scaler applies the row and vector
 scales. The block is placed flat as `gemv_engine`, with its 12 macros.
 
+Two revisions ship. The base (`gemv_engine`) is the block above. The ECO
+revision (`gemv_engine_eco`) adds `CTRL.PAUSE` and `STATUS.HALTED` for the
+next stepping's debug firmware. It is made by a script on the routed base
+database and keeps its pins, outline, macros and clock tree (specification,
+section Pause ECO; interface, section Pause).
+
 <img src="runs/gemv_engine_routed.png" alt="routed gemv_engine" width="240">
 
-The design is signed off: `signoff run signoff/gemv_engine.toml` gives
-SIGNOFF PASS on `final-4` (run `signoff-4`), with nothing in
-`signoff/pending`, and the project's own checks pass on the same database.
+Release 1.0 is commit 2e7b361. `make signoff` in a clean clone of it
+(`release-1`) built both levels to GDS. The base, `gemv_engine`, is signed
+off: `signoff run --release` gives SIGNOFF PASS, and the project's own checks
+and the port trace pass. The ECO revision, `gemv_engine_eco`, is not signed
+off: its run gives SIGNOFF FAIL on routing (158 markers, listed as open), DRC
+(57 corner-to-corner spacing markers) and LVS (16 shorts), all where the
+ECO's new routes meet base wires that were held in place. Its other 25 checks
+pass, equivalence with the patched RTL, the frozen clock tree and pins, the
+gate-level bench with the pause runs, and setup and hold among them, and its
+own checks pass. The routing row stood in `signoff/pending` during the run,
+and the DRC and LVS rows, with their cause, were added after it. `make
+handoff` in the same clone wrote the hand-off views of both levels, and their
+cross-check passed (clock-to-output of `r_valid` 492.0, 357.7 and 281.7 ps
+at SS, TT and FF for the base).
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| core clock, setup at SS | 1.1 GHz (0.909 ns) | WNS +7.4 ps, extracted, both modes | `signoff-4` on `final-4` |
-| hold at SS and FF | no violation | +3.4 ps at SS, +3.0 ps at FF, extracted | `signoff-4` |
-| selector loop slack for the ECO | at least 60 ps | 91.1 ps at SS on extracted wires | `make selector-loop` on `final-4` |
-| dense tile, one vector | at most 300 cycles | 288 cycles, RTL and final netlist | bench `+test=workload`, `signoff-4` |
-| tile with half its groups zero | at most 184 cycles | 172 cycles, RTL and final netlist | bench `+test=workload`, `signoff-4` |
-| selection to accumulator update | at most 8 cycles | 6 cycles | `make latency` |
-| cells | about 48,000 | 37,098 synthesized, 49,146 placed without taps or fill (16 lanes) | `signoff-4` |
-| utilization | 56% at the floorplan | 57.1% after placement, 58.6% routed | `place-12`, `signoff-4` |
-| outline | about 2:3, portrait | core 170.10 × 255.15 µm, die 172.26 × 257.31 µm | `signoff-4` |
-| SLVT share | at most 25% of cells | 0.2% (75 cells) | `make vt-share` on `final-4` |
-| tree insertion, clk against axi_clk | within 30 ps at SS | 321.7 and 336.4 ps mean, 14.6 ps apart, on extracted wires | `make clock-trees` on `final-4` |
-| port skew | 5% of the period | 20.2 ps on `clk` (limit 45.5 ps), 4.4 ps on `axi_clk` | `signoff-4` |
-| clock-pin slew | at most 60 ps at TT | 32.0 ps | `signoff-4` |
-| signal slew | Liberty's 320 ps | 305.3 ps at SS | `signoff-4` |
-| static IR drop | at most 3% per rail | 2.62% on VDD (18.3 mV), 2.31% on VSS | `signoff-4` |
-| power on the workload | | 112.09 mW, 93.61 mW of it the macros' | `signoff-4` |
-| router markers, DRC, LVS | none | none | `route-4`, `signoff-4` |
+Figures are from `release-1`: `make signoff` in a clean clone, whose base
+stages were built from synthesis on (`signoff-5`, inputs unchanged since) and
+whose ECO stages were built at the release commit.
 
-Runs are named by stage and number in `runs/runs.csv`. `final-4` is built
-from the flow as committed in 25b0e42, unchanged since, with the RTL of c63f7ca.
+| target | specification | base `gemv_engine` | ECO `gemv_engine_eco` | run |
+|---|---|---|---|---|
+| core clock, setup at SS | 1.1 GHz (0.909 ns) | WNS +5.8 ps | WNS +5.0 ps | `release-1`, sign-off |
+| hold at SS and FF | no violation | +5.2 ps SS, +2.8 ps FF | +6.8 ps SS, +2.9 ps FF | `release-1`, sign-off |
+| selector loop at SS, extracted | base at least 60 ps, ECO meets setup | 89.1 ps | 60.4 ps (limit: meets setup) | `release-1`, `make selector-loop` |
+| dense tile, one vector | at most 300 cycles | 288 cycles | 288 cycles, PAUSE clear | bench `+test=workload` |
+| tile with half its groups zero | at most 184 cycles | 172 cycles | 172 cycles, PAUSE clear | bench `+test=workload` |
+| selection to accumulator update | at most 8 cycles | 6 cycles | 6 cycles | `make latency` |
+| cells | about 48,000 | 37,098 synthesized, 49,146 placed | 37,071 synthesized, 49,212 placed | `release-1` |
+| ECO cells added or moved | at most 300 | | 71 added, 0 moved (5 removed, 301 resized) | `release-1`, `frozen` |
+| utilization | 56% at the floorplan | 58.6% routed | 58.6% routed | `release-1` |
+| outline | about 2:3, portrait | die 172.26 × 257.31 µm | the same (frozen) | `release-1` |
+| SLVT share | at most 25% of cells | 0.2% | 0.8% | `make vt-share` |
+| tree insertion, clk against axi_clk | within 30 ps at SS | 321.7 and 336.4 ps, 14.7 ps apart | 321.8 and 336.6 ps, 14.8 ps apart | `make clock-trees` |
+| port skew | 5% of the period (45.5 ps) | 19.7 ps | 19.7 ps | `release-1`, sign-off |
+| clock-pin slew | at most 60 ps at TT | 31.5 ps | 31.5 ps | `release-1`, sign-off |
+| static IR drop | at most 3% per rail | 2.61% | 2.62% | `release-1`, sign-off |
+| power on the workload (estimate) | | 112.09 mW, 93.61 mW of it the macros' | 112.12 mW, 93.61 mW of it the macros' | `release-1`, sign-off |
+| routing markers, DRC, LVS | none | none | **missed**: 158 routing markers, 57 DRC, 16 LVS shorts | `release-1`, sign-off |
 
-The first global route (`grt-1`) missed setup by 122.9 ps on the paths from
-the activation SRAMs' read pins, which lay at the bottom of the macros, to the
-selector's zero flags. Turning the SRAMs so their read data leaves at the top
-fixed it (`grt-2`); `runs/floorplan_fixes.rst` has the figures before and
-after.
+Runs are named by stage and number in `runs/runs.csv`. The macro figures rest
+on the SRAMs' typical-only models, so the power and IR figures are estimates.
 
 ## Layout of the repository
 
@@ -58,7 +73,8 @@ after.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis, floorplan, power grid, placement, scan, clock tree, routing and repair scripts |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, limits and open items |
+| `eco/` | the pause ECO: RTL and bench patches and its make stages |
+| `signoff/` | sign-off configuration of both levels, limits and open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the run table, run records and the layout picture |
 
@@ -75,22 +91,41 @@ The test command, which CI runs, is:
 
     make -j3 ci
 
-It runs `signoff run signoff/gemv_engine.toml --only
-lock,design,bench,coverage,mutants` (coverage at 90% of lines and branches),
-the flow through global placement with its gates (no unconstrained endpoint,
-no constraint that matches nothing, legal macros, every supply pin connected),
-`signoff run --early` on the legalized placement, the floorplan and scan
-check together with its demonstration on bad inputs, and the latency and
-four-state checks on the RTL.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both
+levels (coverage at 90% of lines and branches; the ECO level on the patched
+copy of the sources), the flow through global placement with its gates (no
+unconstrained endpoint, no constraint that matches nothing, legal macros,
+every supply pin connected), `signoff run --early` on the legalized placement
+and on the ECO's synthesized netlist, the floorplan and scan check together
+with its demonstration on bad inputs, and the latency and four-state checks on
+the RTL.
 
-Other targets: `make signoff` (every stage to GDS, the sign-off command, the
-project's own checks and the port trace), `make eco` (the repair stage on the
-routed database, which swaps threshold flavours on extracted wires and
-changes no wire), `make final` (filler, the final database, DEF and GDS), `make place` (synthesis to detailed placement, with reports and
-a picture under `build/gemv_engine/reports/`), `make trace` (the RTL's port
-trace against the reference model's), `make test-ci-checks` (the CI gates on
-bad inputs). `build/` may be a link to a cache folder; every stage reruns when
-the content of its inputs changes.
+`make signoff` builds both levels to GDS from the committed files, runs
+`signoff run --release` on `signoff/gemv_engine.toml` and
+`signoff/gemv_engine_eco.toml`, and then the project's own checks on each
+level and the port trace. `make handoff` writes the hand-off views of both
+levels under `build/handoff/LEVEL/`: GDS, a LEF abstract, Liberty at SS, TT
+and FF (each from a session with that corner alone, and from the functional
+SDC without its driving cell), the netlist, SPEF, a standalone SDC for each
+mode and corner with the port delays as numbers, and the pin order, checked
+against each other. `make handoff-views LEVEL=NAME` does the same for one
+level from its final files as they stand, and `make test-handoff-check` runs
+that check on bad views.
+
+The pause ECO lives in `eco/`: `eco/rtl.patch` and `eco/bench.patch`, which
+`make eco-src` applies to a copy in `build/gemv_engine_eco/src`, and
+`eco/eco.mk` with its stages (`eco-synth`, `eco-patch`, `eco-route`,
+`eco-repair`, `eco-final`, `eco-own-checks`). The base's sources, constraints
+and flow scripts are not touched, so `make` still rebuilds the base exactly.
+
+Other targets: `make final` (the base's filler, final database, DEF and GDS),
+`make eco` (the base's repair stage, which swaps threshold flavours on
+extracted wires and changes no wire), `make place` (synthesis to detailed
+placement, with reports and a picture under `build/gemv_engine/reports/`),
+`make trace` (the RTL's port trace against the reference model's; with
+`TRACE_SRC=build/gemv_engine_eco/src` on the ECO's copy), `make
+test-ci-checks` (the CI gates on bad inputs). `build/` may be a link to a
+cache folder; every stage reruns when the content of its inputs changes.
 
 ## RTL freeze
 
@@ -107,35 +142,35 @@ The outline is fixed with it: core 170.10 × 255.15 µm, die
 
 ## Status
 
-`make signoff` runs every stage to GDS, `signoff run
-signoff/gemv_engine.toml`, the project's own checks and the port trace. On
-`route-4`, repaired by `eco-7`, it ends in SIGNOFF PASS (`signoff-4`). The
-first run on that database (`signoff-3`) failed only on pending rows under
-which nothing failed any more and on the figures recorded for `route-3`. The
-rows were removed and the figures recorded again. `runs/closure_route4.rst`
-gives each fix against the misses of `signoff-2`, and `runs/eco.rst` the
-repair stage.
+The base was closed in runs `route-4`, `eco-7` and `final-4` (run records
+`runs/closure_route4.rst` and `runs/eco.rst`) and signed off in `signoff-4`.
+`signoff-5` and `release-1` rebuilt it from a clean clone with the same
+figures within the recorded limits.
 
-The database of `signoff-4` was built by `make` stage by stage from the
-committed files. `make signoff` in a clean clone of dbe5bd1, from synthesis on,
-also ends in SIGNOFF PASS with the own checks and the port trace passing
-(`signoff-5`: setup +5.8 ps, hold +2.8 ps at FF, selector loop 89.1 ps). Its
-router took a slightly different course (13,400 markers after the first pass
-against 13,322), so its figures differ from `signoff-4` within the recorded
-limits.
+The pause ECO is specified in the interface (section Pause) and the
+specification (section Pause ECO), reviewed (design review, rows P-1 to P-6),
+and verified on the patched copy by the bench (`+test=pause` and the pause
+runs of `+test=mixed`, on the RTL and on both netlists), by the port trace
+with and without pauses, and by mutants (29 of 30, 19 of 20). Its netlist
+change is derived from the patched synthesis by `scripts/eco_patch.py`: 71
+cells, 21 base readers moved onto the gated valid bits, 5 dead cells removed,
+and sign-off proves the result equal to the patched netlist. The new flops sit
+on existing clock leaves and in existing scan chains, and the clock tree, pins
+and outline are unchanged (`frozen` passes).
 
-The project's own checks pass on `final-4`: the scan shift through all eight
-chains, the four-state check on the RTL, synthesized and final netlists, the
-SLVT share, the latency check, the selector loop (91.1 ps), the floorplan,
-pin-side and scan-chain check (`make floorplan-final`, added to the own checks
-after `signoff-3` and run on its database) and the clock-tree check on the
-routed database with its own SPEF. clk and axi_clk arrive at
-321.7 and 336.4 ps on average at SS, 14.6 ps apart, with 75.3 and 10.7 ps of
-skew across their registers.
+What is open is the ECO's routing. Only the changed nets are routed, with
+every other net held as fixed metal, and the router takes no corner spacing
+against that metal. The markers that this leaves were chased in three ways
+(the router over every net, held routing, and held routing with rounds chosen
+by a whole-die check), and none cleared them in the time there was
+(`runs/eco_pause.rst`). The next step is to hold only the nets outside a
+window around the new cells and let the router see every net inside it.
 
-Open weaknesses, none of them a miss: the repair stage cannot place new cells,
-because rerouting the nets that they change did not converge (`runs/eco.rst`),
-and the pause ECO will need that. Hold repair still takes about 5,500 buffers,
-most on scan paths whose neighbours sit on different clock leaves. The free
-and gated clock trees part just after the port buffer, which costs about
-15 ps of derate on paths between them (`runs/closure_route4.rst`).
+Other weaknesses, none of them a miss of the base: hold repair still takes
+about 5,500 buffers, most on scan paths whose neighbours sit on different
+clock leaves. The free and gated clock trees part just after the port buffer,
+which costs about 15 ps of derate on paths between them. The floorplan's ECO
+square beside the selector lay about 125 µm from where global placement put
+the selector's loop, so the ECO's cells went beside the loop instead. The
+hand-off Liberty views carry no derate or uncertainty, and the SRAMs'
+figures in them are typical at every corner.
