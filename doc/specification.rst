@@ -622,26 +622,31 @@ every base file and digest alone, so make still rebuilds the base exactly.
    the cells it connects to, and uses an ECO square only where one lies within
    20 µm of that point. Each new flop takes the clock leaf and scan enable of
    the nearest base flop on the same ungated clock, and goes into the scan
-   chain just ahead of it. Only the changed nets are routed. Every other net
-   is held as fixed metal while both routers run, so the base's wires stay as
-   they were.
-4. The router takes no corner spacing against the held metal, so the routed
-   database is checked over the whole die with every net regular
-   (``drt::check_drc``), and the markers that the base's own check lacks are
-   reported. Routing again the nets around them made them worse, so they are
-   left to sign-off (run record *Pause ECO on the routed base*).
+   chain just ahead of it. The global router's ECO round spans the patch: it
+   starts before the first edit, notes every net whose pins change, and at the
+   end routes only those nets, so every other net keeps its global route. The
+   changed nets lose their wires first, and so does every base net with metal
+   on M1 to M3 over a new cell.
+4. ``flow/eco_detail.tcl`` runs the detailed router over the whole block along
+   those global routes, and so sees every net's metal near the new cells.
+   Most nets keep their wires: sign-off counted 631 rerouted nets in
+   ``pause-12``.
+   Earlier runs held every other net as fixed special metal instead, and the
+   router takes no corner spacing against that, which left markers that only
+   sign-off found (run record *Pause ECO on the routed base*).
 5. The base's repair, filler and report stages run on the ECO's database.
 
-In run ``release-1`` the patch added 71 cells (3 flops), removed 5 dead
-ones and moved 21 readers of the valid bits. The routing round rerouted 295
-nets, 145 of them for metal over a new cell, and the base's swaps repaired the
-rest (311 cells, 303 of them to SLVT). Setup at SS on extracted wires went
-from -98.1 ps before the swaps to +5.0 ps, with hold at FF at +2.9 ps. The
-selector loop's setup slack at SS went from 89.1 ps in the base to 60.4 ps,
+In run ``pause-12`` the patch added 71 cells (3 flops), removed 5 dead
+ones and moved 21 readers of the valid bits. The global router routed 150
+changed nets, and 146 more nets lost their wires for metal over a new cell.
+The detailed router's first pass left 987 markers and its fourth none, and
+sign-off counts 631 rerouted nets of 52,116. The base's swaps repaired the
+rest (323 cells, 299 of them to SLVT): setup at SS on extracted wires went
+from -89.3 ps before the swaps to +6.9 ps, with hold at FF at +3.0 ps. The
+selector loop's setup slack at SS went from 89.1 ps in the base to 75.9 ps,
 on the path from ``pause_seen`` to ``block_open``. The register file's ECO
 square took 11 cells. Global placement had put the selector's loop at the west
 edge, about 125 µm from the square meant for it, so the loop's new cells sit
-among its own cells instead. The check of step 4 found 169 markers beyond
-the base's, which sign-off's routing, DRC and LVS checks also find (run record
-*Pause ECO on the routed base*).
+among its own cells instead. Sign-off of the ECO level passed with
+``--release`` (run record *Pause ECO on the routed base*).
 

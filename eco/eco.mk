@@ -8,7 +8,7 @@ ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
 ECO_COPIED := rtl tb model sim tests design.json
 ECO_ENV := BUILD=$(ECO_BUILD)
 
-.PHONY: eco-src eco-synth eco-patch eco-route eco-repair eco-final eco-own-checks ci-eco-function ci-eco-early
+.PHONY: eco-src eco-synth eco-patch eco-place eco-route eco-repair eco-final eco-own-checks ci-eco-function ci-eco-early
 
 # Patched copy of the sources. The base sources and their digests stay as they are.
 $(ECO_SRC)/design.json: $(ECO_PATCHES) scripts/eco_design.py $(shell find $(ECO_COPIED) -type f)
@@ -42,24 +42,26 @@ $(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/synth.v $(BUILD)/final.v
 eco-synth: $(ECO_BUILD)/synth.v
 eco-patch: $(ECO_BUILD)/patch.tcl
 
-# New cells, their clocks and scan, and routing of the changed nets
-# The routed database is checked over the whole die against the base's own markers. Further
-# rounds on the nets around new markers made them worse (release-1: 169 before, 1,198 after one
-# round on 7,752 nets), so the markers are reported and left to sign-off.
-$(ECO_BUILD)/route.digest: $(ECO_BUILD)/patch.digest flow/eco_pause.tcl flow/eco_route.tcl \
-  flow/eco_check.tcl scripts/def_patches.py scripts/new_markers.py FORCE
+# New cells, their clocks and scan, and the global router's ECO round on the changed nets
+$(ECO_BUILD)/place.digest: $(ECO_BUILD)/patch.digest flow/eco_pause.tcl flow/eco_route.tcl FORCE
 	$(call digest)
 
 ECO_REPORTS := $(ECO_BUILD)/reports
 
-$(ECO_BUILD)/route.odb: $(ECO_BUILD)/route.digest | $(ECO_BUILD)/patch.tcl
+$(ECO_BUILD)/place.odb: $(ECO_BUILD)/place.digest | $(ECO_BUILD)/patch.tcl
 	@mkdir -p $(ECO_REPORTS)
-	python3 scripts/def_patches.py $(BUILD)/final.def $(ECO_BUILD)/patches.txt
-	$(ECO_ENV) BASE_DB=$(BUILD)/final.odb PATCHES=$(ECO_BUILD)/patches.txt $(OPENROAD) flow/eco_pause.tcl > $(ECO_LOGS)/eco_pause.log
+	$(ECO_ENV) BASE_DB=$(BUILD)/final.odb $(OPENROAD) flow/eco_pause.tcl > $(ECO_LOGS)/eco_pause.log
 	@grep -E "^eco_(pause|route):" $(ECO_LOGS)/eco_pause.log
-	$(ECO_ENV) DB=$(BUILD)/eco.odb OUT=$(ECO_REPORTS)/base_check.rpt $(OPENROAD) flow/eco_check.tcl > $(ECO_LOGS)/base_check.log
-	$(ECO_ENV) DB=$(ECO_BUILD)/route.odb OUT=$(ECO_REPORTS)/eco_check.rpt $(OPENROAD) flow/eco_check.tcl > $(ECO_LOGS)/eco_check.log
-	python3 scripts/new_markers.py $(ECO_REPORTS)/base_check.rpt $(ECO_REPORTS)/eco_check.rpt $(ECO_REPORTS)/eco_pause.drc.rpt
+
+eco-place: $(ECO_BUILD)/place.odb
+
+# The detailed router over the whole block, along the global routes
+$(ECO_BUILD)/route.digest: $(ECO_BUILD)/place.digest flow/eco_detail.tcl FORCE
+	$(call digest)
+
+$(ECO_BUILD)/route.odb: $(ECO_BUILD)/route.digest $(ECO_BUILD)/place.odb
+	$(ECO_ENV) $(OPENROAD) flow/eco_detail.tcl > $(ECO_LOGS)/eco_detail.log
+	@grep "^eco_detail:" $(ECO_LOGS)/eco_detail.log
 
 eco-route: $(ECO_BUILD)/route.odb
 

@@ -12,6 +12,11 @@ file mkdir [file dirname $stem]
 
 remove_fillers
 
+# The global router's ECO round: it notes every net whose pins change from here on, and routes
+# only those at the end, keeping every other net's guides
+if {![grt::have_routes]} { error "eco_pause: the base database holds no global routes" }
+global_route -start_incremental
+
 # Objects of the patch
 # Yosys names keep their brackets, which odb escapes.
 proc find_inst {name} {
@@ -269,16 +274,18 @@ foreach inst $new_cells {
 }
 close $report
 
-# Routing of the changed nets only, and of base nets with metal over a new cell. Base nets merely
-# near the new cells keep their wires: rerouted, a scan input beside the selector came out shorter
-# and lost 15 ps of hold (pause-7).
+# Routing
+# The changed nets lose their wires, and so does every base net with metal on M1 to M3 over a new
+# cell. The global router's ECO round routes the changed nets, and flow/eco_detail.tcl runs the
+# detailed router over the whole block, which sees every net's metal. Holding the other nets as
+# special wires instead hid corner spacing and some shorts from the router (pause-11, release-1).
 set cell_boxes {}
 foreach inst $new_cells {
   set box [$inst getBBox]
   lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 source flow/eco_route.tcl
-route_changed_nets [dict values $touched_nets] $cell_boxes 0.0 $::env(PATCHES) $stem.router.rpt
+release_nets [dict values $touched_nets] $cell_boxes
+global_route -end_incremental -verbose
 
-write_db $build/route.odb
-write_def $build/route.def
+write_db $build/place.odb

@@ -126,12 +126,28 @@ Routing
        (57 corner-to-corner spacing markers on M2 and M3) and LVS (16 shorts)
        fail
 
+   * - ``pause-12``
+     - the global router's ECO round (``-start_incremental`` before the patch,
+       ``-end_incremental`` after placement) on the changed nets, then the
+       detailed router over the whole block with no net held
+     - 150 nets globally routed, 296 without wires (146 for metal over a new
+       cell). The detailed router took 33 minutes at 8 threads and up to
+       26 GB: 987 markers after its first pass, 373, 362 and then 0. Setup
+       -89.3 ps before repair and +6.9 ps after 323 swaps, hold +3.0 ps at
+       FF. Sign-off with ``--release``: SIGNOFF PASS, 30 checks, with 631
+       nets rerouted by the frozen check's count
+
 The router takes no corner spacing against special-net metal. That is the
-cause of every marker that sign-off found and the router did not, and we found
-no setting that changes it. Three approaches were tried: the router over every
-net (``pause-1``, which reworks the whole block), the changed nets with every
-other net held (``pause-2`` to ``pause-11``), and held routing with rounds
-chosen by a whole-die check (``release-1``).
+cause of every marker that sign-off found and the router did not in
+``pause-10`` to ``release-1``, and we found no setting that changes it. Four
+approaches were tried: the router over every net (``pause-1``, stopped after
+6 minutes in its first pass), the changed nets with every other net held
+(``pause-2`` to ``pause-11``), held routing with rounds chosen by a whole-die
+check (``release-1``), and the global router's ECO round with the detailed
+router over the whole block (``pause-12``). The last is the stage that make
+runs now. It keeps every unchanged net's global route, and the detailed router
+sees every net's metal. Its count of markers in ``pause-12`` (none) was also
+sign-off's.
 
 Sign-off of ``release-1``'s ECO level, the lines that failed::
 
@@ -142,12 +158,18 @@ Sign-off of ``release-1``'s ECO level, the lines that failed::
            fail shorts: 16 shorts
    SIGNOFF FAIL gemv_engine_eco (not signed off): 25 passed; failed: drc, lvs; open: routing
 
+Sign-off of ``pause-12``'s ECO level (``--release``), in part::
+
+   PASS  frozen       5 of 5 items passed, 164 s
+   PASS  slack        42 of 42 items passed, 198 s
+   PASS  lvs          7 of 7 items passed, 260 s
+   PASS  routing      6 of 6 items passed, 509 s
+   PASS  gatesim      24 of 24 items passed, 509 s
+   PASS  drc          3 of 3 items passed, 758 s
+   SIGNOFF PASS gemv_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 The figures of the selector loop, by the project's own check at SS on
-extracted wires: 89.1 ps in the base of ``release-1``, 60.4 ps after the ECO,
-both above the limit (60 ps for the base's provision, 0 for the ECO).
-
-Not done: holding only the nets outside a window around the new cells, so that
-the router sees every net near them, which is the next step. Gate-level runs,
-equivalence and the frozen check passed on every database that sign-off took
-after ``pause-10``.
-
+extracted wires: 89.1 ps in the base of ``release-1``, 60.4 ps after its ECO
+and 75.9 ps after ``pause-12``'s, all above the limit (60 ps for the base's
+provision, 0 for the ECO). Gate-level runs, equivalence and the frozen check
+passed on every database that sign-off took after ``pause-10``.

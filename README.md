@@ -17,46 +17,43 @@ section Pause ECO; interface, section Pause).
 
 <img src="runs/gemv_engine_routed.png" alt="routed gemv_engine" width="240">
 
-Release 1.0 is commit 2e7b361. `make signoff` in a clean clone of it
-(`release-1`) built both levels to GDS. The base, `gemv_engine`, is signed
-off: `signoff run --release` gives SIGNOFF PASS, and the project's own checks
-and the port trace pass. The ECO revision, `gemv_engine_eco`, is not signed
-off: its run gives SIGNOFF FAIL on routing (158 markers, listed as open), DRC
-(57 corner-to-corner spacing markers) and LVS (16 shorts), all where the
-ECO's new routes meet base wires that were held in place. Its other 25 checks
-pass, equivalence with the patched RTL, the frozen clock tree and pins, the
-gate-level bench with the pause runs, and setup and hold among them, and its
-own checks pass. The routing row stood in `signoff/pending` during the run,
-and the DRC and LVS rows, with their cause, were added after it. `make
-handoff` in the same clone wrote the hand-off views of both levels, and their
-cross-check passed (clock-to-output of `r_valid` 492.0, 357.7 and 281.7 ps
-at SS, TT and FF for the base).
+Both levels are signed off. The base, `gemv_engine`, was signed off in
+release 1.0 (commit 2e7b361, run `release-1`): `signoff run --release` gives
+SIGNOFF PASS, and the project's own checks and the port trace pass. The ECO
+revision, `gemv_engine_eco`, failed there on routing, DRC and LVS, where its
+new routes met base wires that had been held in place. Its routing was redone
+with the global router's ECO round and the detailed router over the whole
+block, and in run `pause-12` its `signoff run --release` gives SIGNOFF PASS
+(30 checks), with its own checks passing. `make handoff` writes the hand-off
+views of both levels and cross-checks them (`release-1`: clock-to-output of
+`r_valid` 492.0, 357.7 and 281.7 ps at SS, TT and FF for the base).
 
 ## Targets and results
 
-Figures are from `release-1`: `make signoff` in a clean clone, whose base
-stages were built from synthesis on (`signoff-5`, inputs unchanged since) and
-whose ECO stages were built at the release commit.
+Base figures are from `release-1`: `make signoff` in a clean clone, whose base
+stages were built from synthesis on (`signoff-5`, inputs unchanged since).
+ECO figures are from `pause-12`, built by `make eco-final` and signed off in
+the working tree on the same base database.
 
-| target | specification | base `gemv_engine` | ECO `gemv_engine_eco` | run |
+| target | specification | base `gemv_engine` | ECO `gemv_engine_eco` | run (base; ECO) |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.1 GHz (0.909 ns) | WNS +5.8 ps | WNS +5.0 ps | `release-1`, sign-off |
-| hold at SS and FF | no violation | +5.2 ps SS, +2.8 ps FF | +6.8 ps SS, +2.9 ps FF | `release-1`, sign-off |
-| selector loop at SS, extracted | base at least 60 ps, ECO meets setup | 89.1 ps | 60.4 ps (limit: meets setup) | `release-1`, `make selector-loop` |
+| core clock, setup at SS | 1.1 GHz (0.909 ns) | WNS +5.8 ps | WNS +6.9 ps | `release-1`; `pause-12`, sign-off |
+| hold at SS and FF | no violation | +5.2 ps SS, +2.8 ps FF | +5.4 ps SS, +3.0 ps FF | `release-1`; `pause-12`, sign-off |
+| selector loop at SS, extracted | base at least 60 ps, ECO meets setup | 89.1 ps | 75.9 ps (limit: meets setup) | `release-1`; `pause-12`, `make selector-loop` |
 | dense tile, one vector | at most 300 cycles | 288 cycles | 288 cycles, PAUSE clear | bench `+test=workload` |
 | tile with half its groups zero | at most 184 cycles | 172 cycles | 172 cycles, PAUSE clear | bench `+test=workload` |
 | selection to accumulator update | at most 8 cycles | 6 cycles | 6 cycles | `make latency` |
-| cells | about 48,000 | 37,098 synthesized, 49,146 placed | 37,071 synthesized, 49,212 placed | `release-1` |
-| ECO cells added or moved | at most 300 | | 71 added, 0 moved (5 removed, 301 resized) | `release-1`, `frozen` |
-| utilization | 56% at the floorplan | 58.6% routed | 58.6% routed | `release-1` |
-| outline | about 2:3, portrait | die 172.26 × 257.31 µm | the same (frozen) | `release-1` |
+| cells | about 48,000 | 37,098 synthesized, 49,146 placed | 37,071 synthesized, 49,212 placed | `release-1`; `pause-12` |
+| ECO cells added or moved | at most 300 | | 71 added, 0 moved (5 removed, 313 resized, 631 nets rerouted) | `pause-12`, `frozen` |
+| utilization | 56% at the floorplan | 58.6% routed | 58.6% routed | `release-1`; `pause-12` |
+| outline | about 2:3, portrait | die 172.26 × 257.31 µm | the same (frozen) | `release-1`; `pause-12` |
 | SLVT share | at most 25% of cells | 0.2% | 0.8% | `make vt-share` |
-| tree insertion, clk against axi_clk | within 30 ps at SS | 321.7 and 336.4 ps, 14.7 ps apart | 321.8 and 336.6 ps, 14.8 ps apart | `make clock-trees` |
-| port skew | 5% of the period (45.5 ps) | 19.7 ps | 19.7 ps | `release-1`, sign-off |
-| clock-pin slew | at most 60 ps at TT | 31.5 ps | 31.5 ps | `release-1`, sign-off |
-| static IR drop | at most 3% per rail | 2.61% | 2.62% | `release-1`, sign-off |
-| power on the workload (estimate) | | 112.09 mW, 93.61 mW of it the macros' | 112.12 mW, 93.61 mW of it the macros' | `release-1`, sign-off |
-| routing markers, DRC, LVS | none | none | **missed**: 158 routing markers, 57 DRC, 16 LVS shorts | `release-1`, sign-off |
+| tree insertion, clk against axi_clk | within 30 ps at SS | 321.7 and 336.4 ps, 14.7 ps apart | 322.2 and 337.2 ps, 15.0 ps apart | `make clock-trees` |
+| port skew | 5% of the period (45.5 ps) | 19.7 ps | 20.1 ps | `release-1`; `pause-12`, sign-off |
+| clock-pin slew | at most 60 ps at TT | 31.5 ps | 32.0 ps | `release-1`; `pause-12`, sign-off |
+| static IR drop | at most 3% per rail | 2.61% | 2.62% | `release-1`; `pause-12`, sign-off |
+| power on the workload (estimate) | | 112.09 mW, 93.61 mW of it the macros' | 112.11 mW, 93.61 mW of it the macros' | `release-1`; `pause-12`, sign-off |
+| routing markers, DRC, LVS | none | none | none | `release-1`; `pause-12`, sign-off |
 
 Runs are named by stage and number in `runs/runs.csv`. The macro figures rest
 on the SRAMs' typical-only models, so the power and IR figures are estimates.
@@ -114,8 +111,8 @@ that check on bad views.
 
 The pause ECO lives in `eco/`: `eco/rtl.patch` and `eco/bench.patch`, which
 `make eco-src` applies to a copy in `build/gemv_engine_eco/src`, and
-`eco/eco.mk` with its stages (`eco-synth`, `eco-patch`, `eco-route`,
-`eco-repair`, `eco-final`, `eco-own-checks`). The base's sources, constraints
+`eco/eco.mk` with its stages (`eco-synth`, `eco-patch`, `eco-place`,
+`eco-route`, `eco-repair`, `eco-final`, `eco-own-checks`). The base's sources, constraints
 and flow scripts are not touched, so `make` still rebuilds the base exactly.
 
 Other targets: `make final` (the base's filler, final database, DEF and GDS),
@@ -158,13 +155,14 @@ and sign-off proves the result equal to the patched netlist. The new flops sit
 on existing clock leaves and in existing scan chains, and the clock tree, pins
 and outline are unchanged (`frozen` passes).
 
-What is open is the ECO's routing. Only the changed nets are routed, with
-every other net held as fixed metal, and the router takes no corner spacing
-against that metal. The markers that this leaves were chased in three ways
-(the router over every net, held routing, and held routing with rounds chosen
-by a whole-die check), and none cleared them in the time there was
-(`runs/eco_pause.rst`). The next step is to hold only the nets outside a
-window around the new cells and let the router see every net inside it.
+The ECO's routing was open in release 1.0. There only the changed nets were
+routed, with every other net held as fixed metal, and the router takes no
+corner spacing against that metal. Three ways round it failed (the router over
+every net, stopped in its first pass; held routing; and held routing with
+rounds chosen by a whole-die check). The fourth, now the stage that make runs,
+keeps every unchanged net's global route through the global router's ECO
+round and runs the detailed router over the whole block: in `pause-12` it
+ended with no marker, and sign-off found none (`runs/eco_pause.rst`).
 
 Other weaknesses, none of them a miss of the base: hold repair still takes
 about 5,500 buffers, most on scan paths whose neighbours sit on different
