@@ -56,12 +56,11 @@ $(ECO_BUILD)/place.odb: $(ECO_BUILD)/place.digest | $(ECO_BUILD)/patch.tcl
 eco-place: $(ECO_BUILD)/place.odb
 
 # The detailed router over the whole block, along the global routes
-$(ECO_BUILD)/route.digest: $(ECO_BUILD)/place.digest flow/eco_detail.tcl FORCE
+$(ECO_BUILD)/route.digest: $(ECO_BUILD)/place.digest flow/eco_detail.tcl flow/eco_detail.sh FORCE
 	$(call digest)
 
 $(ECO_BUILD)/route.odb: $(ECO_BUILD)/route.digest $(ECO_BUILD)/place.odb
-	$(ECO_ENV) $(OPENROAD) flow/eco_detail.tcl > $(ECO_LOGS)/eco_detail.log
-	@grep "^eco_detail:" $(ECO_LOGS)/eco_detail.log
+	$(ECO_ENV) OPENROAD="$(OPENROAD)" flow/eco_detail.sh $(ECO_BUILD)
 
 eco-route: $(ECO_BUILD)/route.odb
 

@@ -8,6 +8,28 @@ set stem $build/reports/eco_detail
 file mkdir [file dirname $stem]
 if {![grt::have_routes]} { error "eco_detail: place.odb holds no global routes" }
 
+# Pins that an earlier attempt left without an access point (DRT-1231, on nets that the ECO did not
+# touch): their nets lose their wires too and are routed again along their global routes
+set released 0
+if {[info exists ::env(RELEASE_PINS)] && [file exists $::env(RELEASE_PINS)]} {
+  set file [open $::env(RELEASE_PINS)]
+  foreach pin [split [string trim [read $file]] "\n"] {
+    if {$pin eq ""} continue
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { error "eco_detail: no instance for pin $pin" }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco_detail: no net on pin $pin" }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr released
+    }
+  }
+  close $file
+}
+puts "eco_detail: $released more nets released for pins without an access point"
+
 # The base's access points go, since the router's write-back of new ones crashed on them once
 # instances had been removed (pause-3)
 foreach access_point [$block getAccessPoints] { odb::dbAccessPoint_destroy $access_point }
