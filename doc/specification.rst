@@ -630,7 +630,11 @@ every base file and digest alone, so make still rebuilds the base exactly.
 4. ``flow/eco_detail.tcl`` runs the detailed router over the whole block along
    those global routes, and so sees every net's metal near the new cells.
    Most nets keep their wires: sign-off counted 631 rerouted nets in
-   ``pause-12``.
+   ``pause-12``. The router can stop on a pin without an access point
+   (DRT-1231), on a net that the ECO did not touch. ``flow/eco_detail.sh``
+   then lists the pin, and the next of up to three attempts takes the wire
+   off that pin's net, which the router then routes again along its global
+   route.
    Earlier runs held every other net as fixed special metal instead, and the
    router takes no corner spacing against that, which left markers that only
    sign-off found (run record *Pause ECO on the routed base*).
@@ -648,5 +652,9 @@ on the path from ``pause_seen`` to ``block_open``. The register file's ECO
 square took 11 cells. Global placement had put the selector's loop at the west
 edge, about 125 µm from the square meant for it, so the loop's new cells sit
 among its own cells instead. Sign-off of the ECO level passed with
-``--release`` (run record *Pause ECO on the routed base*).
+``--release``. In ``release-2``, the clean build of release 1.1, the router
+stopped twice with DRT-1231 and the third attempt ended with no marker; setup
+was +6.2 ps at SS after 320 swaps, hold +2.7 ps at FF, the selector loop
+80.1 ps, and sign-off passed with ``--release`` (run record *Pause ECO on the
+routed base*).
 

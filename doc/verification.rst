@@ -480,4 +480,5 @@ Known weaknesses of the ECO runs
   from section Cycle counts. The interface gives no bound.
 * One random ``+test=mixed`` draw fewer runs on the copy than on the base.
 * The bench, pause runs included, passes on the ECO's synthesized and final
-  netlists (sign-off's gate-level check in run ``release-1``, 24 of 24 runs).
+  netlists (sign-off's gate-level check in runs ``release-1`` and
+  ``release-2``, 24 of 24 runs each).

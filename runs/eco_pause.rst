@@ -137,6 +137,16 @@ Routing
        FF. Sign-off with ``--release``: SIGNOFF PASS, 30 checks, with 631
        nets rerouted by the frozen check's count
 
+   * - ``release-2``
+     - ``pause-12``'s stages in a clean clone of release 1.1, with up to three
+       detailed-routing attempts
+     - the first two attempts stopped on a pin without an access point
+       (DRT-1231: a scan-enable pin, then a scan input, on nets the ECO had
+       not touched); the third, with both nets' wires taken off, ended with
+       0 markers. Setup -91.8 ps before repair and +6.2 ps after 320 swaps,
+       hold +2.7 ps at FF. Sign-off with ``--release``: SIGNOFF PASS, 29
+       checks, 571 nets rerouted
+
 The router takes no corner spacing against special-net metal. That is the
 cause of every marker that sign-off found and the router did not in
 ``pause-10`` to ``release-1``, and we found no setting that changes it. Four
@@ -144,8 +154,8 @@ approaches were tried: the router over every net (``pause-1``, stopped after
 6 minutes in its first pass), the changed nets with every other net held
 (``pause-2`` to ``pause-11``), held routing with rounds chosen by a whole-die
 check (``release-1``), and the global router's ECO round with the detailed
-router over the whole block (``pause-12``). The last is the stage that make
-runs now. It keeps every unchanged net's global route, and the detailed router
+router over the whole block (``pause-12`` and ``release-2``). The last is the
+stage that make runs now. It keeps every unchanged net's global route, and the detailed router
 sees every net's metal. Its count of markers in ``pause-12`` (none) was also
 sign-off's.
 
@@ -157,6 +167,14 @@ Sign-off of ``release-1``'s ECO level, the lines that failed::
    FAIL  lvs          6 of 7 items passed, 331 s
            fail shorts: 16 shorts
    SIGNOFF FAIL gemv_engine_eco (not signed off): 25 passed; failed: drc, lvs; open: routing
+
+Sign-off of ``release-2``'s ECO level (``--release``), in part::
+
+   PASS  frozen       5 of 5 items passed, 155 s
+   PASS  lvs          7 of 7 items passed, 243 s
+   PASS  routing      6 of 6 items passed, 416 s
+   PASS  drc          3 of 3 items passed, 777 s
+   SIGNOFF PASS gemv_engine_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 Sign-off of ``pause-12``'s ECO level (``--release``), in part::
 
@@ -170,6 +188,7 @@ Sign-off of ``pause-12``'s ECO level (``--release``), in part::
 
 The figures of the selector loop, by the project's own check at SS on
 extracted wires: 89.1 ps in the base of ``release-1``, 60.4 ps after its ECO
-and 75.9 ps after ``pause-12``'s, all above the limit (60 ps for the base's
+75.9 ps after ``pause-12``'s and 80.1 ps after ``release-2``'s, all above the
+limit (60 ps for the base's
 provision, 0 for the ECO). Gate-level runs, equivalence and the frozen check
 passed on every database that sign-off took after ``pause-10``.

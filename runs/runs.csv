@@ -70,3 +70,5 @@ pause-11,eco,6.2,0.0,3.0,,4,,,"patches from the DEF, held nets over new cells re
 release-1,signoff,5.8,0.0,2.8,,0,7256.4,49146,"make signoff in a clean clone of 2e7b361 (base stages built from synthesis in signoff-5, inputs unchanged): base SIGNOFF PASS with --release, own checks and port trace pass (selector loop 89.1 ps)"
 release-1-eco,signoff,5.0,0.0,2.9,,57,7263.0,49212,"same clone, ECO level: 71 cells added, 0 moved, 295 nets routed, 311 swaps; SIGNOFF FAIL on routing (158 markers, open), DRC (57 corner spacing) and LVS (16 shorts); 25 checks pass incl. equivalence, frozen, gatesim, slack; own checks pass (selector loop 60.4 ps)"
 pause-12,eco,6.9,0.0,3.0,,0,7263.0,49212,"global router ECO round on the changed nets and the detailed router over the whole block: 0 router markers, 631 nets rerouted; after 323 swaps; ECO sign-off with --release SIGNOFF PASS (30 checks); own checks pass (selector loop 75.9 ps)"
+release-2,signoff,5.8,0.0,2.8,,0,7256.4,49146,"make signoff in a clean clone of b91e437 (base stages built from synthesis in signoff-5, inputs unchanged): base SIGNOFF PASS with --release (28 checks), own checks pass (selector loop 89.1 ps)"
+release-2-eco,signoff,6.2,0.0,2.7,,0,7263.0,49212,"same clone, ECO level: detailed routing stopped twice with DRT-1231 and ended with 0 markers on the third attempt; 71 cells added, 0 moved, 571 nets rerouted, 320 swaps; SIGNOFF PASS with --release (29 checks); own checks pass (selector loop 80.1 ps)"

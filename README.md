@@ -17,43 +17,47 @@ section Pause ECO; interface, section Pause).
 
 <img src="runs/gemv_engine_routed.png" alt="routed gemv_engine" width="240">
 
-Both levels are signed off. The base, `gemv_engine`, was signed off in
-release 1.0 (commit 2e7b361, run `release-1`): `signoff run --release` gives
-SIGNOFF PASS, and the project's own checks and the port trace pass. The ECO
-revision, `gemv_engine_eco`, failed there on routing, DRC and LVS, where its
-new routes met base wires that had been held in place. Its routing was redone
-with the global router's ECO round and the detailed router over the whole
-block, and in run `pause-12` its `signoff run --release` gives SIGNOFF PASS
-(30 checks), with its own checks passing. `make handoff` writes the hand-off
-views of both levels and cross-checks them (`release-1`: clock-to-output of
-`r_valid` 492.0, 357.7 and 281.7 ps at SS, TT and FF for the base).
+Release 1.1 is commit b91e437, and both levels are signed off there. `make
+signoff` in a clean clone of it (`release-2`) built both levels to GDS, and
+`signoff run --release` gives SIGNOFF PASS for the base, `gemv_engine` (28
+checks), and for the ECO revision, `gemv_engine_eco` (29 checks). The
+project's own checks pass on both. `make handoff` in the same clone wrote the
+hand-off views of both levels and cross-checked them (clock-to-output of
+`r_valid` at SS, TT and FF: 492.0, 357.7 and 281.7 ps for the base, 492.4,
+358.0 and 282.0 ps for the ECO revision).
+
+Release 1.0 (commit 2e7b361, run `release-1`) signed off the base alone. Its
+ECO revision failed on routing, DRC and LVS where the new routes met base
+wires that had been held in place. Release 1.1 routes the ECO with the global
+router's ECO round and the detailed router over the whole block, and leaves
+the base's files and figures as they were.
 
 ## Targets and results
 
-Base figures are from `release-1`: `make signoff` in a clean clone, whose base
-stages were built from synthesis on (`signoff-5`, inputs unchanged since).
-ECO figures are from `pause-12`, built by `make eco-final` and signed off in
-the working tree on the same base database.
+Figures are from `release-2`: `make signoff` in a clean clone of release 1.1.
+The clone's base stages were built from synthesis on (`signoff-5`), and
+their inputs are unchanged since. Its ECO stages were built at the release
+commit.
 
-| target | specification | base `gemv_engine` | ECO `gemv_engine_eco` | run (base; ECO) |
+| target | specification | base `gemv_engine` | ECO `gemv_engine_eco` | run |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.1 GHz (0.909 ns) | WNS +5.8 ps | WNS +6.9 ps | `release-1`; `pause-12`, sign-off |
-| hold at SS and FF | no violation | +5.2 ps SS, +2.8 ps FF | +5.4 ps SS, +3.0 ps FF | `release-1`; `pause-12`, sign-off |
-| selector loop at SS, extracted | base at least 60 ps, ECO meets setup | 89.1 ps | 75.9 ps (limit: meets setup) | `release-1`; `pause-12`, `make selector-loop` |
+| core clock, setup at SS | 1.1 GHz (0.909 ns) | WNS +5.8 ps | WNS +6.2 ps | `release-2`, sign-off |
+| hold at SS and FF | no violation | +5.2 ps SS, +2.8 ps FF | +6.2 ps SS, +2.7 ps FF | `release-2`, sign-off |
+| selector loop at SS, extracted | base at least 60 ps, ECO meets setup | 89.1 ps | 80.1 ps (limit: meets setup) | `release-2`, `make selector-loop` |
 | dense tile, one vector | at most 300 cycles | 288 cycles | 288 cycles, PAUSE clear | bench `+test=workload` |
 | tile with half its groups zero | at most 184 cycles | 172 cycles | 172 cycles, PAUSE clear | bench `+test=workload` |
 | selection to accumulator update | at most 8 cycles | 6 cycles | 6 cycles | `make latency` |
-| cells | about 48,000 | 37,098 synthesized, 49,146 placed | 37,071 synthesized, 49,212 placed | `release-1`; `pause-12` |
-| ECO cells added or moved | at most 300 | | 71 added, 0 moved (5 removed, 313 resized, 631 nets rerouted) | `pause-12`, `frozen` |
-| utilization | 56% at the floorplan | 58.6% routed | 58.6% routed | `release-1`; `pause-12` |
-| outline | about 2:3, portrait | die 172.26 × 257.31 µm | the same (frozen) | `release-1`; `pause-12` |
-| SLVT share | at most 25% of cells | 0.2% | 0.8% | `make vt-share` |
-| tree insertion, clk against axi_clk | within 30 ps at SS | 321.7 and 336.4 ps, 14.7 ps apart | 322.2 and 337.2 ps, 15.0 ps apart | `make clock-trees` |
-| port skew | 5% of the period (45.5 ps) | 19.7 ps | 20.1 ps | `release-1`; `pause-12`, sign-off |
-| clock-pin slew | at most 60 ps at TT | 31.5 ps | 32.0 ps | `release-1`; `pause-12`, sign-off |
-| static IR drop | at most 3% per rail | 2.61% | 2.62% | `release-1`; `pause-12`, sign-off |
-| power on the workload (estimate) | | 112.09 mW, 93.61 mW of it the macros' | 112.11 mW, 93.61 mW of it the macros' | `release-1`; `pause-12`, sign-off |
-| routing markers, DRC, LVS | none | none | none | `release-1`; `pause-12`, sign-off |
+| cells | about 48,000 | 37,098 synthesized, 49,146 placed | 37,071 synthesized, 49,212 placed | `release-2` |
+| ECO cells added or moved | at most 300 | | 71 added, 0 moved (5 removed, 310 resized, 571 nets rerouted) | `release-2`, `frozen` |
+| utilization | 56% at the floorplan | 58.6% routed | 58.6% routed | `release-2` |
+| outline | about 2:3, portrait | die 172.26 × 257.31 µm | the same (frozen) | `release-2` |
+| SLVT share | at most 25% of cells | 0.2% | 0.8% | `release-2`, `make vt-share` |
+| tree insertion, clk against axi_clk | within 30 ps at SS | 321.7 and 336.4 ps, 14.7 ps apart | 322.0 and 336.8 ps, 14.8 ps apart | `release-2`, `make clock-trees` |
+| port skew | 5% of the period (45.5 ps) | 19.7 ps | 19.8 ps | `release-2`, sign-off |
+| clock-pin slew | at most 60 ps at TT | 31.5 ps | 31.5 ps | `release-2`, sign-off |
+| static IR drop | at most 3% per rail | 2.61% | 2.62% | `release-2`, sign-off |
+| power on the workload (estimate) | | 112.09 mW, 93.61 mW of it the macros' | 112.12 mW, 93.61 mW of it the macros' | `release-2`, sign-off |
+| routing markers, DRC, LVS | none | none | none | `release-2`, sign-off |
 
 Runs are named by stage and number in `runs/runs.csv`. The macro figures rest
 on the SRAMs' typical-only models, so the power and IR figures are estimates.
@@ -141,8 +145,8 @@ The outline is fixed with it: core 170.10 × 255.15 µm, die
 
 The base was closed in runs `route-4`, `eco-7` and `final-4` (run records
 `runs/closure_route4.rst` and `runs/eco.rst`) and signed off in `signoff-4`.
-`signoff-5` and `release-1` rebuilt it from a clean clone with the same
-figures within the recorded limits.
+`signoff-5`, `release-1` and `release-2` rebuilt it from a clean clone with
+the same figures within the recorded limits.
 
 The pause ECO is specified in the interface (section Pause) and the
 specification (section Pause ECO), reviewed (design review, rows P-1 to P-6),
@@ -161,8 +165,12 @@ corner spacing against that metal. Three ways round it failed (the router over
 every net, stopped in its first pass; held routing; and held routing with
 rounds chosen by a whole-die check). The fourth, now the stage that make runs,
 keeps every unchanged net's global route through the global router's ECO
-round and runs the detailed router over the whole block: in `pause-12` it
-ended with no marker, and sign-off found none (`runs/eco_pause.rst`).
+round and runs the detailed router over the whole block. In `release-2` the
+router stopped twice on a pin without an access point (DRT-1231), on nets
+that the ECO had not touched. The stage then takes the wire off each such
+net and routes again, in up to three attempts, and the third ended with no
+marker; sign-off found none either (`runs/eco_pause.rst`). A rebuild on
+another base database may need more attempts than three.
 
 Other weaknesses, none of them a miss of the base: hold repair still takes
 about 5,500 buffers, most on scan paths whose neighbours sit on different
