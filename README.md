@@ -68,14 +68,14 @@ on the SRAMs' typical-only models, so the power and IR figures are estimates.
 |---|---|
 | `rtl/` | SystemVerilog of the engine, one module per file |
 | `sim/` | plain simulation models of the two SRAM macros |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench and the list of open sign-off items (`tb/pending`) |
 | `model/` | the cycle-level reference model and the workload generator |
 | `tests/` | test inputs (`tests/cases/`) and the port-trace comparison (`tests/trace/`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis, floorplan, power grid, placement, scan, clock tree, routing and repair scripts |
 | `scripts/` | the project's own checks |
 | `eco/` | the pause ECO: RTL and bench patches and its make stages |
-| `signoff/` | sign-off configuration of both levels, limits and open items |
+| `signoff/` | sign-off configuration and limits of both levels |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the run table, run records and the layout picture |
 
