@@ -24,6 +24,11 @@ SELECTOR_SPEF ?= $(BUILD)/final.spef
 SELECTOR_LIMIT_PS ?= 60
 FLOORPLAN_REF ?= $(BUILD)/floorplan.odb
 
+HOLD_GLOBAL_DB ?= $(BUILD)/global_route.odb
+HOLD_ROUTED_DB ?= $(BUILD)/route.odb
+HOLD_FINAL_DB ?= $(BUILD)/final.odb
+HOLD_CTS_DB ?= $(BUILD)/cts.odb
+
 # Good inputs that the bad cases are made from. All but the clock tree and selector cases exist
 # once the flow has reached global placement.
 SCAN_BAD_BASE ?= $(CHECKS)/netlists/global_place.v
@@ -36,7 +41,7 @@ ROUTED_CLOCK_DB ?= $(BUILD)/final.odb
 .PHONY: floorplan-final
 .PHONY: own-checks latency reset-x scan-shift vt-share clock-trees clock-trees-ff selector-loop
 .PHONY: test-own-checks test-latency-check test-x-check test-scan-check test-vt-check test-clock-check
-.PHONY: test-selector-check
+.PHONY: test-selector-check hold-steps test-hold-steps-check
 
 own-checks: latency reset-x scan-shift vt-share clock-trees selector-loop floorplan-final
 
@@ -113,13 +118,33 @@ selector-loop:
 	$(CHECK_RUN) pass SELECTOR $(CHECKS)/selector/selector.log 900 \
 	  env DB=$(SELECTOR_DB) SPEF=$(SELECTOR_SPEF) LIMIT_PS=$(SELECTOR_LIMIT_PS) $(CHECK_OPENROAD) scripts/check_selector_loop.tcl
 
+# Step from the tree and global-route estimates to extracted hold, by endpoint kind. Not one of the
+# own checks: it measures what the hold margins of those stages are set from.
+HOLD_STEPS := $(CHECKS)/hold_steps
+
+#   $(call hold_table,NAME,DATABASE,PARASITICS,SPEF)
+define hold_table
+	$(CHECK_RUN) pass HOLDSTEPS $(HOLD_STEPS)/$(1).log 1200 \
+	  env DB=$(2) PARASITICS=$(3) SPEF=$(4) OUT=$(HOLD_STEPS)/$(1).tsv $(CHECK_OPENROAD) scripts/hold_steps.tcl
+endef
+
+hold-steps:
+	$(call hold_table,tree,$(HOLD_GLOBAL_DB),placement,)
+	$(call hold_table,global_route,$(HOLD_GLOBAL_DB),global_routing,)
+	$(call hold_table,routed,$(HOLD_ROUTED_DB),spef,$(basename $(HOLD_ROUTED_DB)).spef)
+	$(call hold_table,final,$(HOLD_FINAL_DB),spef,$(basename $(HOLD_FINAL_DB)).spef)
+	$(call hold_table,cts,$(HOLD_CTS_DB),placement,)
+	$(CHECK_RUN) pass HOLDSTEPS $(HOLD_STEPS)/report.log 600 \
+	  tclsh scripts/hold_steps_report.tcl $(addprefix $(HOLD_STEPS)/,tree.tsv global_route.tsv routed.tsv final.tsv cts.tsv) $(HOLD_STEPS)/report.txt
+
 # Every check above must fail on a bad input, and for the reason the case was made for
 #   $(call expect_text,TEXT,LOG)
 define expect_text
 	@grep -q "$(1)" $(2) || { echo "check: $(2) does not give the expected reason \"$(1)\""; exit 1; }
 endef
 
-test-own-checks: test-latency-check test-x-check test-scan-check test-vt-check test-clock-check test-selector-check
+test-own-checks: test-latency-check test-x-check test-scan-check test-vt-check test-clock-check test-selector-check \
+  test-hold-steps-check
 
 test-latency-check:
 	python3 tests/cases/make_bad_rtl.py slow_lanes $(CHECKS)/cases
@@ -168,3 +193,16 @@ test-selector-check:
 	$(CHECK_RUN) fail SELECTOR $(CHECKS)/cases/long_selector_wires.log 900 \
 	  env DB=$(SELECTOR_DB) SPEF=$(CHECKS)/cases/long_selector_wires.spef $(CHECK_OPENROAD) scripts/check_selector_loop.tcl
 	$(call expect_text,selector loop has -,$(CHECKS)/cases/long_selector_wires.log)
+
+# A missing stage database, and a table without its FF port section, which hold-steps wrote before
+test-hold-steps-check:
+	@mkdir -p $(CHECKS)/cases
+	$(CHECK_RUN) fail HOLDSTEPS $(CHECKS)/cases/no_stage_database.log 60 \
+	  env DB=$(CHECKS)/cases/no_such.odb PARASITICS=placement OUT=$(CHECKS)/cases/no_such.tsv $(CHECK_OPENROAD) scripts/hold_steps.tcl
+	$(call expect_text,no stage database,$(CHECKS)/cases/no_stage_database.log)
+	@test -f $(HOLD_STEPS)/routed.tsv || { echo "no $(HOLD_STEPS)/routed.tsv: run make hold-steps first"; exit 1; }
+	sed '/^section\tfast\tfrom_inputs/,/^end\tfast\tfrom_inputs/d' $(HOLD_STEPS)/routed.tsv > $(CHECKS)/cases/routed_cut.tsv
+	$(CHECK_RUN) fail HOLDSTEPS $(CHECKS)/cases/cut_section.log 600 \
+	  tclsh scripts/hold_steps_report.tcl $(addprefix $(HOLD_STEPS)/,tree.tsv global_route.tsv) $(CHECKS)/cases/routed_cut.tsv \
+	  $(addprefix $(HOLD_STEPS)/,final.tsv cts.tsv) $(CHECKS)/cases/cut_section_report.txt
+	$(call expect_text,has no section from_inputs at fast,$(CHECKS)/cases/cut_section.log)
