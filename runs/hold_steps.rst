@@ -39,7 +39,7 @@ An endpoint counts at a corner where its hold slack is under 40 ps in any of
 the three tables, which gives 9,730 register endpoints and 749 port paths at
 FF, and 3,523 and 46 at SS. The kind comes from the worst path on extracted
 wires, as in the flow's own hold counts. Port paths are also timed from the
-input ports alone (``-from [all_inputs]``), so that a port path is measured
+input ports alone (``-from [all_inputs -no_clocks]``), so that a port path is measured
 where a register path to the same pin is worse. The loss is the estimate's
 slack less the extracted slack, so a positive loss is hold that the estimate
 promised and the wires did not give.

@@ -231,7 +231,12 @@ foreach {step_name estimate} [list tree_to_routed $tree global_to_routed $global
     regsub {^(s_axi)_.*$} $port {\1} port
     dict lappend losses $port [expr {[slack_of $estimate fast from_inputs $endpoint] - [slack_of $routed fast from_inputs $endpoint]}]
   }
-  foreach port [lsort [dict keys $losses]] { out [loss_row $port [dict get $losses $port]] }
+  set others {}
+  foreach port [lsort [dict keys $losses]] {
+    out [loss_row $port [dict get $losses $port]]
+    if {$port ne "scan_in"} { lappend others {*}[dict get $losses $port] }
+  }
+  out [loss_row "all but scan_in" $others]
   out "end ports_$step_name fast"
 }
 
