@@ -100,8 +100,9 @@ register to output port               98  12.5, 21.7, 48.0, 48.0               1
 Cause
 -----
 
-Both estimates put more capacitance on a wire than the extraction finds, so
-wire-heavy branches come out earlier on extracted wires than cell-bound ones.
+On the nets that we read, both estimates put 6 to 60% more capacitance on a
+wire than the extraction finds, so wire-heavy branches come out earlier on
+extracted wires than cell-bound ones.
 Hold loses where the launch clock or the data path carries more wire than the
 capture clock. The three worst paths that we read, at FF, from global route
 to extracted wires:
@@ -143,8 +144,8 @@ write-data registers.
 The tree stage's netlist
 ------------------------
 
-The tree stage repaired ``cts.odb``'s netlist before its own 4,624 buffers
-were legalized, and global route then added 1,096 cells (its hold buffers, the
+The tree stage's repair saw the netlist before its own 4,624 hold buffers,
+and global route then added 1,096 cells (its hold buffers, the
 835 port hold buffers and setup repair). That moment is in no database, so the
 tree table times the global-route netlist with the tree stage's estimate, which
 is the same estimator on the same wires. To see what the later cells change,
@@ -158,8 +159,8 @@ Margins
 -------
 
 We propose each stage's margin as the P99 of its FF loss plus 5 ps, rounded up
-to the picosecond. The 5 ps is the extracted hold that the base must keep at
-FF. At P99 about one endpoint in a hundred near the margin is left for the
+to the picosecond. The 5 ps is this release's target for extracted hold
+at FF. At P99 about one endpoint in a hundred near the margin is left for the
 swap stage, about 30 scan inputs, 5 data pins and one SRAM pin at global
 route on this database, which is within what it did in ``release-2``. At P90
 it would be about 370, most of them scan inputs, where the swap stage can
@@ -238,8 +239,9 @@ in 159 s and left 165 SRAM pins under 21 ps and 164 data pins under 16 ps.
 ``write_sdc`` before and after the rounds differ only in the date line, so no
 exception is left behind, and sign-off reads its own SDC in any case. The SDC's
 hold false path on ``rst_n`` and ``axi_rst_n`` survives because the port
-rounds leave those two ports out. In a separate session, setting and unsetting
-a hold false path from every input removed that line from ``write_sdc`` too. A first try that hid register paths with
+rounds leave those two ports out. In a separate session, setting and
+unsetting a hold false path from every input removed that line from
+``write_sdc`` too. A first try that hid register paths with
 ``-from [all_registers] -to`` the pins grew the session past 40 GB and was
 stopped by the kernel, so the pins alone are named. Setup was -10.3 ps at SS
 on these estimates after both runs.
