@@ -59,11 +59,13 @@ $(HANDOFF)/$(1)/$(HANDOFF_CELL).pins: $(HANDOFF_WORK)/$(1)/inputs.digest flow/ha
 	  || { tail -5 $(HANDOFF_WORK)/$(1)/pins.log; exit 1; }
 	mv $$@.new $$@
 
-# Timing models read the functional SDC without its driving cell
+# Timing models read the functional SDC without its driving cell and its loads. write_timing_model counts
+# the clock port's driving cell into every arc, and it counts an output's set_load into the arc at every
+# load of its table, on top of the load that the top puts there.
 $(HANDOFF_WORK)/$(1)/func_model.sdc: $(HANDOFF_SDC_func)
 	@mkdir -p $$(@D)
-	sed '/^set_driving_cell /d' $$< > $$@.new
-	@! grep -q '^[^#]*set_driving_cell' $$@.new || { echo "handoff: set_driving_cell is left in $$@.new"; exit 1; }
+	sed '/^set_driving_cell /d; /^set_load /d' $$< > $$@.new
+	@! grep -q '^[^#]*\(set_driving_cell\|set_load\)' $$@.new || { echo "handoff: set_driving_cell or set_load is left in $$@.new"; exit 1; }
 	mv $$@.new $$@
 
 $(HANDOFF)/$(1)/$(HANDOFF_CELL)_%.lib: $(HANDOFF_WORK)/$(1)/inputs.digest $(HANDOFF_WORK)/$(1)/func_model.sdc \

@@ -84,8 +84,9 @@ sections = [
     ("Timing models", [
         f"Each model was written by write_timing_model in a session of its own, with only that corner's cell "
         f"views loaded (LVT, SLVT and RVT) and the views of the two SRAMs. The sessions read the level's SPEF, "
-        f"propagate the clocks, and take the functional SDC without set_driving_cell, because the timing model "
-        f"would count the clock port's driving cell into every arc. The corners are "
+        f"propagate the clocks, and take the functional SDC without set_driving_cell and set_load. "
+        f"write_timing_model would count the clock port's driving cell into every arc, and an output's set_load "
+        f"into its arc on top of the load that the top puts there. The corners are "
         f"{words([conditions[corner] for corner in args.corners])}.",
         f"The arcs carry the nominal delays of the corner. write_timing_model applies neither the SDC's 5% "
         f"derates nor its clock uncertainty, so the top must apply its own. The SRAMs have only a typical view, "
@@ -124,7 +125,7 @@ for heading, paragraphs in sections:
     if heading:
         text += ["", heading, "-" * len(heading)]
     for paragraph in paragraphs:
-        text += ["", paragraph if paragraph.startswith("   ") else textwrap.fill(paragraph, 100)]
+        text += ["", paragraph if paragraph.startswith("   ") else textwrap.fill(paragraph, 100, break_on_hyphens=False)]
 
 with open(os.path.join(args.folder, "README.txt"), "w") as file:
     file.write("\n".join(text) + "\n")
