@@ -10,8 +10,9 @@ HANDOFF_SDC_func := constraints/gemv_engine_func.sdc
 HANDOFF_SDC_shift := constraints/gemv_engine_shift.sdc
 HANDOFF_FILES := final.odb final.v final.gds final.spef
 HANDOFF_OPENROAD := openroad -no_init -exit -threads 4
+HANDOFF_DOC := doc/integration.rst
 
-.PHONY: handoff handoff-views test-handoff-check $(addprefix handoff-,$(HANDOFF_LEVELS) $(LEVEL))
+.PHONY: handoff handoff-views handoff-doc test-handoff-check $(addprefix handoff-,$(HANDOFF_LEVELS) $(LEVEL))
 
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(addprefix build/$(level)/,$(HANDOFF_FILES)) handoff-$(level))
 
@@ -59,13 +60,18 @@ $(HANDOFF)/$(1)/$(HANDOFF_CELL).pins: $(HANDOFF_WORK)/$(1)/inputs.digest flow/ha
 	  || { tail -5 $(HANDOFF_WORK)/$(1)/pins.log; exit 1; }
 	mv $$@.new $$@
 
-# Timing models read the functional SDC without its driving cell and its loads. write_timing_model counts
-# the clock port's driving cell into every arc, and it counts an output's set_load into the arc at every
-# load of its table, on top of the load that the top puts there.
-$(HANDOFF_WORK)/$(1)/func_model.sdc: $(HANDOFF_SDC_func)
+# The ports are timed flat with the functional SDC less its driving cell, and the timing models read it less its
+# loads too. write_timing_model counts the clock port's driving cell into every arc, and it counts an output's
+# set_load into the arc at every load of its table, on top of the load that the top puts there.
+$(HANDOFF_WORK)/$(1)/func_flat.sdc: $(HANDOFF_SDC_func)
 	@mkdir -p $$(@D)
-	sed '/^set_driving_cell /d; /^set_load /d' $$< > $$@.new
-	@! grep -q '^[^#]*\(set_driving_cell\|set_load\)' $$@.new || { echo "handoff: set_driving_cell or set_load is left in $$@.new"; exit 1; }
+	sed '/^set_driving_cell /d' $$< > $$@.new
+	@! grep -q '^[^#]*set_driving_cell' $$@.new || { echo "handoff: set_driving_cell is left in $$@.new"; exit 1; }
+	mv $$@.new $$@
+
+$(HANDOFF_WORK)/$(1)/func_model.sdc: $(HANDOFF_WORK)/$(1)/func_flat.sdc
+	sed '/^set_load /d' $$< > $$@.new
+	@! grep -q '^[^#]*set_load' $$@.new || { echo "handoff: set_load is left in $$@.new"; exit 1; }
 	mv $$@.new $$@
 
 $(HANDOFF)/$(1)/$(HANDOFF_CELL)_%.lib: $(HANDOFF_WORK)/$(1)/inputs.digest $(HANDOFF_WORK)/$(1)/func_model.sdc \
@@ -75,14 +81,31 @@ $(HANDOFF)/$(1)/$(HANDOFF_CELL)_%.lib: $(HANDOFF_WORK)/$(1)/inputs.digest $(HAND
 	  || { tail -5 $(HANDOFF_WORK)/$(1)/liberty_$$*.log; exit 1; }
 	mv $$@.new $$@
 
+# Flat timing at the ports with the derates and uncertainty of sign-off, which the models leave out
+$(HANDOFF_WORK)/$(1)/ports_%.txt: $(HANDOFF_WORK)/$(1)/inputs.digest $(HANDOFF_WORK)/$(1)/func_flat.sdc \
+  flow/handoff_load.tcl flow/handoff_flat.tcl
+	CORNER=$$* DB=build/$(1)/final.odb SPEF=build/$(1)/final.spef SDC=$(HANDOFF_WORK)/$(1)/func_flat.sdc \
+	  OUT=$$@.new $(HANDOFF_OPENROAD) flow/handoff_flat.tcl > $(HANDOFF_WORK)/$(1)/flat_$$*.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/$(1)/flat_$$*.log; exit 1; }
+	mv $$@.new $$@
+
+$(HANDOFF)/$(1)/$(HANDOFF_CELL).margins: $(addprefix $(HANDOFF)/$(1)/$(HANDOFF_CELL)_,$(addsuffix .lib,$(HANDOFF_CORNERS))) \
+  $(addprefix $(HANDOFF_WORK)/$(1)/ports_,$(addsuffix .txt,$(HANDOFF_CORNERS))) flow/handoff_margins.py scripts/check_handoff.py
+	python3 flow/handoff_margins.py $(1) --handoff $(HANDOFF) --corners $(HANDOFF_CORNERS) --out $$@.new
+	mv $$@.new $$@
+
 $(foreach mode,$(HANDOFF_MODES),$(call handoff_mode,$(1),$(mode)))
 
 $(HANDOFF)/$(1)/README.txt: $(call handoff_views,$(1)) flow/handoff_notes.py
 	python3 flow/handoff_notes.py $(HANDOFF)/$(1) --level $(1) --source build/$(1)
 
 handoff-$(1): $(call handoff_views,$(1)) $(HANDOFF)/$(1)/README.txt
-	scripts/run_check.sh pass HANDOFF $(HANDOFF_WORK)/$(1)/check.log 300 python3 scripts/check_handoff.py $(HANDOFF)/$(1)
+	scripts/run_check.sh pass HANDOFF $(HANDOFF_WORK)/$(1)/check.log 300 python3 scripts/check_handoff.py $(HANDOFF)/$(1) \
+	  $(call handoff_check_args,$(1),$(HANDOFF_DOC))
 endef
+
+# The check holds the port figures of the integration notes to each level's views and flat timing
+handoff_check_args = --level $(1) --ports $(HANDOFF_WORK)/$(1) --doc $(2)
 
 # Standalone SDC of one mode at each corner
 #   $(call handoff_mode,LEVEL,MODE)
@@ -96,20 +119,22 @@ $(HANDOFF)/$(1)/$(HANDOFF_CELL)_$(2)_%.sdc: $(HANDOFF_WORK)/$(1)/inputs.digest $
 
 endef
 
-handoff_views = $(addprefix $(HANDOFF)/$(1)/$(HANDOFF_CELL),.gds .v .lef .pins \
+handoff_views = $(addprefix $(HANDOFF)/$(1)/$(HANDOFF_CELL),.gds .v .lef .pins .margins \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc)))
 
 $(foreach level,$(sort $(HANDOFF_LEVELS) $(LEVEL)),$(eval $(call handoff_level,$(level))))
 
-# The check must fail on a view that lost a pin or its clock, on a fast view with slow delays and on
-# a missing view. The bad cases are made from a level whose views are built.
+# The check must fail on a view that lost a pin or its clock, on a fast view with slow delays, on
+# a missing view and on port figures in the notes that the views no longer give. The bad cases are made
+# from a level whose views are built.
 HANDOFF_TEST_LEVEL ?= gemv_engine
-HANDOFF_CASES := dropped_lef_pin liberty_without_clock slow_fast_view no_pin_order
+HANDOFF_CASES := dropped_lef_pin liberty_without_clock slow_fast_view no_pin_order stale_port_figures
 
 #   $(call handoff_case,CASE,REASON)
 define handoff_case
-	python3 tests/cases/make_bad_views.py $(HANDOFF)/$(HANDOFF_TEST_LEVEL) $(HANDOFF)/tests/$(1) $(1)
-	scripts/run_check.sh fail HANDOFF $(HANDOFF)/tests/$(1).log 300 python3 scripts/check_handoff.py $(HANDOFF)/tests/$(1)
+	python3 tests/cases/make_bad_views.py $(HANDOFF)/$(HANDOFF_TEST_LEVEL) $(HANDOFF)/tests/$(1) $(1) $(HANDOFF_DOC)
+	scripts/run_check.sh fail HANDOFF $(HANDOFF)/tests/$(1).log 300 python3 scripts/check_handoff.py $(HANDOFF)/tests/$(1) \
+	  $(call handoff_check_args,$(HANDOFF_TEST_LEVEL),$(HANDOFF)/tests/$(1)/integration.rst)
 	@grep -q "$(2)" $(HANDOFF)/tests/$(1).log || { echo "check: $(1) does not give the expected reason \"$(2)\""; exit 1; }
 endef
 
@@ -119,3 +144,9 @@ test-handoff-check:
 	$(call handoff_case,liberty_without_clock,gemv_engine_SS.lib: axi_clk is no clock pin)
 	$(call handoff_case,slow_fast_view,gemv_engine_FF.lib: .* outputs are not faster than at TT)
 	$(call handoff_case,no_pin_order,gemv_engine.pins: missing or empty)
+	$(call handoff_case,stale_port_figures,integration.rst: the port figures are stale at w_valid)
+
+# The port figures of the integration notes, from both levels' views: make handoff-doc RUN=name
+handoff-doc: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(HANDOFF_CELL).margins)
+	@test -n "$(RUN)" || { echo "handoff-doc: name the run, as in RUN=handoff-3"; exit 1; }
+	python3 flow/handoff_margins.py $(HANDOFF_LEVELS) --handoff $(HANDOFF) --corners $(HANDOFF_CORNERS) --doc $(HANDOFF_DOC) --run $(RUN)

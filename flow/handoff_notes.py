@@ -64,6 +64,7 @@ files = [
     (f"{args.cell}_CORNER.spef", f"parasitics under each corner name ({corner_list})"),
     (f"{args.cell}_MODE_CORNER.sdc", f"standalone constraints of the {words(args.modes)} modes at each corner"),
     (f"{args.cell}.pins", "pin order"),
+    (f"{args.cell}.margins", "figures to add to the timing models' arcs at each port"),
 ]
 width = max(len(name) for name, _ in files)
 table = "\n".join(f"   {name.ljust(width)}  {text}" for name, text in files)
@@ -89,7 +90,11 @@ sections = [
         f"into its arc on top of the load that the top puts there. The corners are "
         f"{words([conditions[corner] for corner in args.corners])}.",
         f"The arcs carry the nominal delays of the corner. write_timing_model applies neither the SDC's 5% "
-        f"derates nor its clock uncertainty, so the top must apply its own. The SRAMs have only a typical view, "
+        f"derates nor its clock uncertainty, and it gives each output one clock-to-output arc, from the latest "
+        f"path. {args.cell}.margins gives, for each port and corner, what flat timing of the level with the "
+        f"derates and uncertainty of sign-off adds to the arc for setup and for hold, at the loads of sign-off. "
+        f"The top's setup and hold slack on each port path, read with these models, must be at least the "
+        f"figure of the port. The SRAMs have only a typical view, "
         f"which is used at every corner, so the figures of paths through them are estimates at the slow and "
         f"fast corners. The models hold for the functional mode only, with scan_en and test_mode at 0. VDD and "
         f"VSS appear in them as input pins without arcs. The models' area ({float(area):,.1f} um2) is that of "

@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-"""Copies a hand-off folder with one view broken: make_bad_views.py GOOD BAD CASE."""
+"""Copies a hand-off folder with one view broken: make_bad_views.py GOOD BAD CASE DOC."""
 
 import os
 import re
 import shutil
 import sys
 
-good, bad, case = sys.argv[1:4]
+good, bad, case, doc = sys.argv[1:5]
 cell = "gemv_engine"
 if not os.path.isfile(os.path.join(good, f"{cell}.lef")):
     sys.exit(f"make_bad_views: no hand-off views in {good}")
@@ -15,6 +15,7 @@ shutil.rmtree(bad, ignore_errors=True)
 os.makedirs(bad)
 for name in os.listdir(good):
     os.symlink(os.path.abspath(os.path.join(good, name)), os.path.join(bad, name))
+os.symlink(os.path.abspath(doc), os.path.join(bad, "integration.rst"))
 
 
 def replace(name, text):
@@ -48,6 +49,16 @@ elif case == "slow_fast_view":
 
 elif case == "no_pin_order":
     os.remove(os.path.join(bad, f"{cell}.pins"))
+
+# Integration notes whose port figures no longer match the views: the first figure of w_valid is 0.1 ps lower
+elif case == "stale_port_figures":
+    with open(doc) as file:
+        text = file.read()
+    text, count = re.subn(r"^(\s+``w_valid``\s+)(\d+\.\d)", lambda match: f"{match.group(1)}{float(match.group(2)) - 0.1:.1f}",
+                          text, count=1, flags=re.M)
+    if count != 1:
+        sys.exit("make_bad_views: no figures of w_valid in the notes")
+    replace("integration.rst", text)
 
 else:
     sys.exit(f"make_bad_views: unknown case {case}")
