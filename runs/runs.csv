@@ -74,3 +74,5 @@ release-2,signoff,5.8,0.0,2.8,,0,7256.4,49146,"make signoff in a clean clone of 
 release-2-eco,signoff,6.2,0.0,2.7,,0,7263.0,49212,"same clone, ECO level: detailed routing stopped twice with DRT-1231 and ended with 0 markers on the third attempt; 71 cells added, 0 moved, 571 nets rerouted, 320 swaps; SIGNOFF PASS with --release (29 checks); own checks pass (selector loop 80.1 ps)"
 holdstep-1,route,,,-5.8,,,,52963,"make hold-steps on the base databases of release-2: hold loss at FF from placement and global-route estimates to route.spef, P99 7.6 and 7.5 ps on scan inputs, 8.9 and 10.4 on data, 20.1 and 15.6 on SRAM pins, 6.9 and 9.9 on input ports (scan_in chain heads up to 32.0); threshold swaps move 2% of endpoints; runs/hold_steps.rst"
 holdstep-2,global_route,-10.3,,13.0,,,,56167,"hold repair by kind in rounds on global_route.odb of release-2 (global-route estimates, 4 threads), margins 37 chain heads, 21 SRAM, 16 data, 15 ports, 13 scan: 3204 buffers, no endpoint left under its margin, SDC unchanged after; flat 13 ps on the same database: 2604 buffers; no database written"
+handoff-3,handoff,,,,,,,,"write_timing_model on the release-2 base at SS and FF from the SDC with and without derates and uncertainty (and with 100/50 ps): models equal byte for byte; set_load in the SDC counted twice in output arcs (r_valid 515.0 ps at 10 fF against 488.7 flat)"
+handoff-4,handoff,,,,,,,,"make handoff on the release-2 databases, models without set_load, flat port timing per corner: figures to add at SS up to 68.5 ps setup (w_ready) and 61.5 ps hold (r_valid), clock tree late 18.1 ps; ECO figures at most 1.2 ps above the base's; r_valid clock-to-output 464.2/339.4/269.1 ps at SS/TT/FF (1.44 fF); check passes for both levels"
