@@ -1,7 +1,8 @@
 #!/bin/bash
-# Detailed routing of the pause ECO, in up to three attempts. The router can stop with DRT-1231 (a
-# pin without an access point) on a net that the ECO did not touch. Each such pin is then listed,
-# and the next attempt routes its net again from its global route.
+# Detailed routing of the pause ECO, in up to three attempts. flow/eco_detail.tcl takes off the base
+# wires that the router had split on a pin, which caused every DRT-1231 stop (a pin without an
+# access point) that we have seen. Should the router still stop that way, the pin is listed and
+# the next attempt routes its net again from its global route.
 set -euo pipefail
 build=$1
 openroad=${OPENROAD:-openroad -no_init -exit}

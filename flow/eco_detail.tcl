@@ -30,6 +30,100 @@ if {[info exists ::env(RELEASE_PINS)] && [file exists $::env(RELEASE_PINS)]} {
 }
 puts "eco_detail: $released more nets released for pins without an access point"
 
+# Wires cut on a pin
+# The router splits each wire where it crosses a worker's boundary, which lies on a gcell line. A
+# wire of the base that was split on a pin is taken up by the workers on both sides of that line,
+# and the one that holds none of the pin's access points stops with DRT-1231 (release-2: a scan
+# enable and a scan input, split on the flops' M2 pins at x 51.870 and 124.830 um). Such nets lose
+# their wires and are routed again along their global routes.
+proc pin_boxes {iterm} {
+  set inst [$iterm getInst]
+  lassign [$inst getOrigin] x y
+  set boxes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] eq "NULL"} continue
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      switch [$inst getOrient] {
+        R0 { lappend boxes [list [[$box getTechLayer] getName] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]] }
+        MX { lappend boxes [list [[$box getTechLayer] getName] [expr {$x + $x0}] [expr {$y - $y1}] [expr {$x + $x1}] [expr {$y - $y0}]] }
+        MY { lappend boxes [list [[$box getTechLayer] getName] [expr {$x - $x1}] [expr {$y + $y0}] [expr {$x - $x0}] [expr {$y + $y1}]] }
+        R180 { lappend boxes [list [[$box getTechLayer] getName] [expr {$x - $x1}] [expr {$y - $y1}] [expr {$x - $x0}] [expr {$y - $y0}]] }
+        default { error "eco_detail: [$inst getName] has orientation [$inst getOrient]" }
+      }
+    }
+  }
+  return $boxes
+}
+
+set grid [$block getGCellGrid]
+set lines_x {}
+foreach x [$grid getGridX] { dict set lines_x $x 1 }
+set lines_y {}
+foreach y [$grid getGridY] { dict set lines_y $y 1 }
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set cut_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+
+  # Ends of the wire's segments that lie on a gcell line
+  set ends {}
+  set paths [odb::dbWirePathItr]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    set point [$path cget -point]
+    lappend ends [list [[$path cget -layer] getName] [$point getX] [$point getY]]
+    while {[$paths getNextShape $path_shape]} {
+      if {[[$path_shape cget -shape] isVia]} continue
+      set point [$path_shape cget -point]
+      lappend ends [list [[$path_shape cget -layer] getName] [$point getX] [$point getY]]
+    }
+  }
+  set on_line {}
+  foreach end $ends {
+    lassign $end layer x y
+    if {[dict exists $lines_x $x] || [dict exists $lines_y $y]} { lappend on_line $end }
+  }
+  if {![llength $on_line]} continue
+
+  # Pins of the net that such an end lies on
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set bbox [[$iterm getInst] getBBox]
+    foreach end $on_line {
+      lassign $end layer x y
+      if {$x >= [$bbox xMin] && $x <= [$bbox xMax] && $y >= [$bbox yMin] && $y <= [$bbox yMax]} {
+        lappend boxes {*}[pin_boxes $iterm]
+        break
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set cut 0
+  foreach end $on_line {
+    lassign $end layer x y
+    foreach box $boxes {
+      lassign $box box_layer x0 y0 x1 y1
+      if {$box_layer eq $layer && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set cut 1 }
+    }
+  }
+  if {$cut} {
+    odb::dbWire_destroy [$net getWire]
+    incr cut_nets
+  }
+}
+puts "eco_detail: $cut_nets nets released for a wire cut on one of their pins"
+
 # The base's access points go, since the router's write-back of new ones crashed on them once
 # instances had been removed (pause-3)
 foreach access_point [$block getAccessPoints] { odb::dbAccessPoint_destroy $access_point }
