@@ -95,10 +95,13 @@ foreach name [dict keys $touched_nets] {
 puts "eco_pause: [llength $new_cells] cells added, [dict size $touched_nets] nets touched by the patch"
 
 # Placement
-# A new cell goes to the free sites nearest to the centroid of the cells that it connects to. An ECO
-# square of the floorplan takes it only when the square lies within 20 um of that point, because
-# global placement put the selector's loop at the west edge, about 125 um from the square meant for
-# it, and the loop's slack leaves no room for the detour (pause-1).
+# A new cell goes to the free sites nearest to the median of the pins that it connects to, the
+# point of least wire. The centroid that we used before put a cell that joins a distant pin to a
+# cluster halfway between them, with two long wires (release-2: the AND4 that feeds block_open sat
+# 60 um from the selector, and block_open's input arrived 80 ps late at SS). An ECO square of the
+# floorplan takes a cell only when the square lies within 20 um of that point, because global
+# placement put the selector's loop at the west edge, about 125 um from the square meant for it,
+# and the loop's slack leaves no room for the detour (pause-1).
 set squares {}
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} continue
@@ -145,14 +148,12 @@ for {set round 1} {$round <= 4} {incr round} {
   foreach inst $new_cells {
     set points [neighbours $inst]
     if {![llength $points]} continue
-    set x 0
-    set y 0
-    foreach point $points {
-      set x [expr {$x + [lindex $point 0]}]
-      set y [expr {$y + [lindex $point 1]}]
-    }
-    set x [expr {$x / [llength $points]}]
-    set y [expr {$y / [llength $points]}]
+    set xs [lsort -real [lmap point $points {lindex $point 0}]]
+    set ys [lsort -real [lmap point $points {lindex $point 1}]]
+    set low [expr {([llength $points] - 1) / 2}]
+    set high [expr {[llength $points] / 2}]
+    set x [expr {([lindex $xs $low] + [lindex $xs $high]) / 2}]
+    set y [expr {([lindex $ys $low] + [lindex $ys $high]) / 2}]
     dict set placed [$inst getName] [list $x $y]
   }
 }

@@ -421,13 +421,16 @@ def main():
         added_names.add(name)
         return name
 
-    # New registers: scan flops with a QN output, as in the base
-    flop_master = "SDFHx1_ASAP7_75t_L"
+    # New registers: scan flops with a QN output, as in the base. The two flops of the stall term
+    # start the selector loop beside the valid bits, so they take the valid bits' drive (SDFHx4).
+    # At SDFHx1 the clock-to-output of pause_seen alone cost the loop 16 ps (release-2).
+    stall_flops = {"gemv_datapath.selector.pause_seen", "gemv_datapath.selector.block_open"}
     flop_names = {}
     for key in added:
         name = patched_registers[key].lstrip("\\")
         stem = "eco_" + re.sub(r"\W+", "_", key).strip("_")
         flop_names[key] = name
+        flop_master = "SDFHx4_ASAP7_75t_L" if key in stall_flops else "SDFHx1_ASAP7_75t_L"
         add(flop_master, {"D": stem + "_d", "SI": "1'b0", "SE": "1'b0", "CLK": "1'b0", "QN": stem + "_qn"}, name)
 
     def qn_of(key):
@@ -453,7 +456,7 @@ def main():
     block_open_n = qn_of("gemv_datapath.selector.block_open")
     index_low_n = qn_of("gemv_datapath.selector.entry_index[0]")
     valid_n = [qn_of("gemv_datapath.selector.entry_valid[%d]" % k) for k in range(3)]
-    add("INVx2_ASAP7_75t_L", {"A": pause_seen_n, "Y": "eco_pause_seen"})
+    add("INVx4_ASAP7_75t_L", {"A": pause_seen_n, "Y": "eco_pause_seen"})
     polarities = [{inverted for _, _, _, kk, inverted in moved if kk == k} for k in range(3)]
     if True in polarities[0]:
         add("AO21x2_ASAP7_75t_L", {"A1": "eco_pause_seen", "A2": block_open_n, "B": valid_n[0], "Y": "eco_valid_gated_n_0"})
@@ -470,6 +473,24 @@ def main():
     if False in polarities[2]:
         add("NOR2x1_ASAP7_75t_L", {"A": valid_n[2], "B": "eco_pause_seen", "Y": "eco_valid_gated_2"})
 
+    # A reader that the base fed from a buffer of a valid bit gets a buffer of the gated bit, so that
+    # each gate drives no more than the valid flop did. In release-2 one AO21 drove all nine readers
+    # of entry_valid[0] and took 53 ps at SS at the head of the loop.
+    reader_net = {}
+    buffered = {}
+    for name, pin, net, k, inverted in moved:
+        gated_net = ("eco_valid_gated_n_%d" if inverted else "eco_valid_gated_%d") % k
+        reader_net[(name, pin)] = gated_net
+        driver = base.driver.get(net)
+        if driver is None or not base.cells[driver[0]][0].startswith("BUF"):
+            continue
+        if net not in buffered:
+            buffered[net] = fresh("net")
+            add("BUFx2_ASAP7_75t_L", {"A": gated_net, "Y": buffered[net]})
+        base.reconnect(name, pin, buffered[net])
+        reader_net[(name, pin)] = buffered[net]
+    say("gated bits buffered for %d readers, as in the base" % sum(1 for key in reader_net if reader_net[key] in buffered.values()))
+
     # Cones of the new registers' next state, copied down to nets that the base has
     def refresh_signatures(extra):
         nonlocal value
@@ -485,14 +506,29 @@ def main():
 
     copied = {}
 
+    # A base net that a copied cone reads is buffered once, so that the cone's gates load the base
+    # net with one input. The cones read nets inside the selector loop, and in release-2 their
+    # gates slowed the loop's own paths by up to 50 ps at SS.
+    shielded = {}
+
+    def shield(found):
+        if found in new_nets:
+            return found
+        if found not in shielded:
+            output = fresh("net")
+            add("BUFx2_ASAP7_75t_L", {"A": found, "Y": output})
+            signatures[output] = signatures[found]
+            shielded[found] = output
+        return shielded[found]
+
     def copy_net(net):
         if net in copied:
             return copied[net]
         signature = patched_value(net)
         found = find_net(signature)
         if found is not None:
-            copied[net] = found
-            return found
+            copied[net] = shield(found)
+            return copied[net]
         inverse = find_net(MASK ^ signature)
         if inverse is not None:
             output = fresh("net")
@@ -595,7 +631,7 @@ def main():
                     continue
                 tcl.write("eco_connect {%s} %s {%s}\n" % (name, pin, net))
         for name, pin, net, k, inverted in moved:
-            tcl.write("eco_connect {%s} %s {%s}\n" % (name, pin, ("eco_valid_gated_n_%d" if inverted else "eco_valid_gated_%d") % k))
+            tcl.write("eco_connect {%s} %s {%s}\n" % (name, pin, reader_net[(name, pin)]))
         for base_name, data in reconnected:
             tcl.write("eco_connect {%s} D {%s}\n" % (base_name, data))
         for name, domain in domains.items():
