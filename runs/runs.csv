@@ -76,3 +76,6 @@ holdstep-1,route,,,-5.8,,,,52963,"make hold-steps on the base databases of relea
 holdstep-2,global_route,-10.3,,13.0,,,,56167,"hold repair by kind in rounds on global_route.odb of release-2 (global-route estimates, 4 threads), margins 37 chain heads, 21 SRAM, 16 data, 15 ports, 13 scan: 3204 buffers, no endpoint left under its margin, SDC unchanged after; flat 13 ps on the same database: 2604 buffers; no database written"
 handoff-3,handoff,,,,,,,,"write_timing_model on the release-2 base at SS and FF from the SDC with and without derates and uncertainty (and with 100/50 ps): models equal byte for byte; set_load in the SDC counted twice in output arcs (r_valid 515.0 ps at 10 fF against 488.7 flat)"
 handoff-4,handoff,,,,,,,,"make handoff on the release-2 databases, models without set_load, flat port timing per corner: figures to add at SS up to 68.5 ps setup (w_ready) and 61.5 ps hold (r_valid), clock tree late 18.1 ps; ECO figures at most 1.2 ps above the base's; r_valid clock-to-output 464.2/339.4/269.1 ps at SS/TT/FF (1.44 fF); check passes for both levels"
+ecoa-1,eco,,,,,,,,"release-2's ECO place.odb routed again as its first attempt: DRT-1231 on the same SE pin (gemv_datapath.g_lane[10]...code[0]) at 50-60% of the first pass after 14.5 min, 26.0 GB"
+ecoa-2,eco,6.6,0.0,2.7,,0,,,"release-2's ECO place.odb, the 77 nets whose base wire is split on a pin released before routing: one attempt, 0 markers, 41 min, 26.9 GB; setup -91.5 ps at SS before repair, 324 swaps"
+ecoa-3,eco,21.1,0.0,2.6,,0,,,"SDFHx4 stall flops, INVx4, gated bits and cone taps buffered (127 cells added, 0 moved, 5 removed), median placement, and the check of ecoa-2: one attempt, 0 markers; setup -24.7 ps at SS before repair (12 endpoints), 85 swaps; selector loop 52.4 ps; not signed off"
