@@ -59,7 +59,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.digest $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 
 # Global placement and scan chains
-$(BUILD)/global_place.digest: $(BUILD)/floorplan.digest flow/global_place.tcl flow/scan_stitch.tcl FORCE
+$(BUILD)/global_place.digest: $(BUILD)/floorplan.digest flow/global_place.tcl flow/eco_room.tcl flow/scan_stitch.tcl flow/scan_chains.tcl FORCE
 	$(call digest)
 
 $(BUILD)/global_place.odb: $(BUILD)/global_place.digest $(BUILD)/floorplan.odb
@@ -116,7 +116,7 @@ test-ci-checks: $(BUILD)/global_place.odb
 	done
 
 # Clock trees and repair against them
-$(BUILD)/cts.digest: $(BUILD)/place.digest flow/cts.tcl flow/selector_margin.tcl flow/hold_kinds.tcl FORCE
+$(BUILD)/cts.digest: $(BUILD)/place.digest flow/cts.tcl flow/scan_chains.tcl flow/scan_restitch.tcl flow/selector_margin.tcl flow/hold_kinds.tcl FORCE
 	$(call digest)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.digest $(BUILD)/place.odb
@@ -174,7 +174,9 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 # Timing on extracted wires, clock figures, cells and a picture
 $(BUILD)/reports/final.summary.txt: $(BUILD)/final.odb flow/report_final.tcl flow/rvt_views.tcl constraints/gemv_engine_func.sdc
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/report_final.tcl > $(LOGS)/report_final.log
-	@cat $@
+	for report in paths hold_fast hold_slow; do python3 scripts/crpr_summary.py $(BUILD)/reports/final.$$report.txt || exit 1; done \
+	  > $(BUILD)/reports/final.crpr.txt
+	@cat $@ $(BUILD)/reports/final.crpr.txt
 
 final: $(BUILD)/final.gds $(BUILD)/reports/final.summary.txt
 

@@ -71,6 +71,129 @@ proc ungated_buffers {root_name} {
   return $found
 }
 
+proc register_groups {} {
+  set block [ord::get_db_block]
+  set free {}
+  set gated {}
+  set pending [list [list [[$block findBTerm clk] getNet] 0]]
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net behind_gate
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        lappend pending [list [[$inst findITerm GCLK] getNet] 1]
+      } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+        lappend pending [list [[$inst findITerm Y] getNet] $behind_gate]
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        if {$behind_gate} { lappend gated [$iterm getName] } else { lappend free [$iterm getName] }
+      }
+    }
+  }
+  return [list $free $gated]
+}
+proc mean_arrival {pin_names} {
+  set sum 0.0
+  foreach name $pin_names { set sum [expr {$sum + [clock_arrival_at $name clk]}] }
+  return [expr {$sum / [llength $pin_names]}]
+}
+proc add_clock_buffer {master name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+
+# Shared trunk
+# The tree builder gives the free registers a tree of their own from the root, behind about 155 ps of
+# delay buffers that balance it against the clock gates' tree. A free-to-gated path then shares only
+# the port buffer, and 5% derate on both sides of the rest cost it about 15 ps (signoff-4: +7.4 ps,
+# CRPR 6.1 ps). The free tree's root is hung on the gates' tree instead, at the net whose arrival
+# comes closest below its own, and the delay buffers go. The balance that is left is made up below
+# the split (Free and gated registers).
+set free_root [$block findNet clk_regs]
+if {$free_root eq "NULL"} { error "cts: the tree builder made no clk_regs net for the free registers" }
+foreach iterm [$free_root getITerms] {
+  if {[$iterm isOutputSignal]} { set free_root_buffer [$iterm getInst] }
+}
+set root_input [$free_root_buffer findITerm A]
+lassign [register_groups] free_pins gated_pins
+sta::worst_slack_cmd max
+set root_arrival [clock_arrival_at [$free_root_buffer getName]/A clk]
+set free_gap [expr {[mean_arrival $gated_pins] - [mean_arrival $free_pins]}]
+set root_target [expr {$root_arrival + $free_gap}]
+puts [format "cts: free tree root at %.1f ps, gated registers %.1f ps later than free ones" $root_arrival $free_gap]
+
+# Delay buffers between the split and the free root, each with one load
+set free_chain {}
+set net [$root_input getNet]
+while {[llength [$net getBTerms]] == 0} {
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+  }
+  if {$loads != 1 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+  lappend free_chain $driver
+  set net [[$driver findITerm A] getNet]
+}
+
+# Nets of the gates' tree, with the arrival at their loads and their driver's place
+set free_side [dict create]
+foreach buffer [concat $free_chain [ungated_buffers clk_regs]] { dict set free_side [$buffer getName] 1 }
+dict set free_side [$free_root_buffer getName] 1
+set taps {}
+foreach buffer [ungated_buffers clk] {
+  if {[dict exists $free_side [$buffer getName]]} continue
+  set output [[$buffer findITerm Y] getNet]
+  if {$output eq "NULL"} continue
+  set sum 0.0
+  set count 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![regexp {^(BUF|ICG)} $master] || [dict exists $free_side [[$iterm getInst] getName]]} continue
+    set sum [expr {$sum + [clock_arrival_at [$iterm getName] clk]}]
+    incr count
+  }
+  if {!$count} continue
+  lassign [$buffer getLocation] x y
+  lappend taps [list [expr {$sum / $count}] $x $y $output]
+}
+
+# A tap buffer beside the chosen net's driver takes about 20 ps, and 0.3 ps a micron keeps the
+# wire to the root short.
+set tap_target [expr {$root_target - 20}]
+lassign [$free_root_buffer getLocation] root_x root_y
+set best ""
+foreach tap $taps {
+  lassign $tap arrival x y net
+  if {$arrival > $tap_target + 5} continue
+  set cost [expr {$tap_target - $arrival + 0.3 * (abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]
+  if {$best eq "" || $cost < $best_cost} { set best $tap; set best_cost $cost }
+}
+if {$best eq ""} { error "cts: no net of the gates' tree arrives before [format %.1f $tap_target] ps" }
+lassign $best tap_arrival tap_x tap_y tap_net
+$root_input disconnect
+set tap [add_clock_buffer BUFx12f_ASAP7_75t_L free_root_tap $tap_x $tap_y]
+$root_input connect [[$tap findITerm Y] getNet]
+[$tap findITerm A] connect $tap_net
+foreach buffer [lreverse $free_chain] {
+  set output [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+puts [format "cts: free tree root hung on %s (%.1f ps at its loads, aim %.1f ps), %d delay buffers removed" \
+  [$tap_net getName] $tap_arrival $tap_target [llength $free_chain]]
+estimate_parasitics -placement
+
 # SRAM clocks
 # Each SRAM gets its own buffer beside its clock pin, fed from the ungated tree at the point whose
 # arrival is about 100 ps ahead of the flops, with a penalty of 0.3 ps a micron for the distance (0.1 ps chose a net 140 um away).
@@ -96,16 +219,6 @@ proc tree_net_for {candidates x y target} {
   return $best
 }
 
-proc add_clock_buffer {master name x y} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_out]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  return $buffer
-}
 
 # Each SRAM's clock pin gets a BUFx12f beside it (a BUFx6f gave 62 to 70 ps at SS in cts-8).
 # A bank's buffer stands in the rows beside its pin. An activation SRAM's pin lies at the south end
@@ -337,47 +450,15 @@ puts "cts: $slew_buffers clock slew buffers, [llength [clock_input_pins_over $cl
 # The tree builder times the free registers' own tree against the clock gates' inputs, not against the
 # registers behind the gates. Those came out up to 120 ps later than the free ones at FF, and hold
 # repair ran out of buffers on the scan paths between the two (cts-17 and cts-18, RSZ-0060 at 9,445
-# buffers). Buffers in front of the free registers' root bring the two means within 10 ps at SS.
-proc register_groups {} {
-  set block [ord::get_db_block]
-  set free {}
-  set gated {}
-  set pending [list [list [[$block findBTerm clk] getNet] 0]]
-  while {[llength $pending]} {
-    lassign [lindex $pending 0] net behind_gate
-    set pending [lrange $pending 1 end]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match ICG* $master]} {
-        lappend pending [list [[$inst findITerm GCLK] getNet] 1]
-      } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
-        lappend pending [list [[$inst findITerm Y] getNet] $behind_gate]
-      } elseif {[regexp {^(SDF|DFF)} $master]} {
-        if {$behind_gate} { lappend gated [$iterm getName] } else { lappend free [$iterm getName] }
-      }
-    }
-  }
-  return [list $free $gated]
-}
-proc mean_arrival {pin_names} {
-  set sum 0.0
-  foreach name $pin_names { set sum [expr {$sum + [clock_arrival_at $name clk]}] }
-  return [expr {$sum / [llength $pin_names]}]
-}
-set free_root [$block findNet clk_regs]
-if {$free_root eq "NULL"} { error "cts: the tree builder made no clk_regs net for the free registers" }
-foreach iterm [$free_root getITerms] {
-  if {[$iterm isOutputSignal]} { set free_root_buffer [$iterm getInst] }
-}
+# buffers). Buffers in front of the free registers' root, below the tap, bring the two means within
+# 11 ps at SS.
 lassign [register_groups] free_pins gated_pins
 for {set added 0} {1} {incr added} {
   sta::worst_slack_cmd max
   set gap [expr {[mean_arrival $gated_pins] - [mean_arrival $free_pins]}]
   puts [format "cts: %d free and %d gated registers, gated %.1f ps later at SS" [llength $free_pins] [llength $gated_pins] $gap]
-  if {$gap <= 10} break
+  # A BUFx2 takes about 22 ps, so a smaller gap than half of that stays
+  if {$gap <= 11} break
   if {$added >= 16} { error "cts: free registers still [format %.1f $gap] ps early after 16 buffers" }
   set cell [expr {$gap > 25 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
   lassign [$free_root_buffer getLocation] bx by
@@ -416,6 +497,9 @@ while {1} {
 report_cts
 report_clock_skew -setup -corner slow -digits 1
 
+source flow/scan_restitch.tcl
+estimate_parasitics -placement
+
 # Repair against the trees
 # Setup is repaired with LVT first. Only the paths that LVT can't close may take SLVT cells.
 repair_design -slew_margin 10 -cap_margin 10
@@ -448,9 +532,14 @@ source flow/hold_kinds.tcl
 hold_kinds "cts: before hold repair" 5
 set buffers_before [llength [get_cells -quiet hold*]]
 
-# Hold at both corners. The SDC already holds 8 ps of uncertainty, so 5 ps more covers the step from
-# estimated to extracted wires. The 15 ps used before cost most of 7,456 buffers.
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+# Hold at both corners, with a margin for each kind of endpoint: the 90th percentile of its loss from
+# this estimate to extracted wires at FF (holdstep-1) and 5 ps. The scan chain heads take their worst
+# loss. The rest of the step is left to the threshold swaps after routing.
+# The delay cells HB1xp67 to HB4xp67 are kept out of the rest of the flow with every xp cell, but a
+# hold miss takes fewer of them than of BUFx2.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+repair_hold_by_kind {scan_port 35 sram 15 data 9 port 9 scan_input 8} -max_buffer_percent 30
+set_dont_use $dont_use_cells
 puts "cts: [expr {[llength [get_cells -quiet hold*]] - $buffers_before}] hold buffers"
 hold_kinds "cts: after hold repair" 5
 report_worst_slack -max -digits 1

@@ -103,10 +103,10 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 
 # Setup
-# Cells on each path under 5 ps at SS go to SLVT, the slowest stages first, unless that would take
-# hold at FF through them under 10 ps.
+# Cells on each path under 17 ps at SS go to SLVT, the slowest stages first, unless that would take
+# hold at FF through them under 10 ps. The block keeps 15 ps of setup margin on extracted wires.
 for {set pass 1} {$pass <= 4} {incr pass} {
-  set failing [path_cells [find_timing_paths -path_delay max -corner slow -slack_max 5 -group_path_count 200 -endpoint_path_count 1]]
+  set failing [path_cells [find_timing_paths -path_delay max -corner slow -slack_max 17 -group_path_count 200 -endpoint_path_count 1]]
   if {![llength $failing]} break
   foreach entry $failing {
     lassign $entry endpoint slack cells
@@ -120,14 +120,14 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 
 # Hold
-# Each endpoint under 3 ps at either corner gets one cell of its path in RVT: the one with the
+# Each endpoint under 6 ps at either corner gets one cell of its path in RVT: the one with the
 # most setup slack at SS through it, if that is at least 40 ps. Scan paths have no cell between the
 # registers, so there the launch register is slowed.
 set unrepaired {}
 for {set pass 1} {$pass <= 6} {incr pass} {
   set failing {}
   foreach corner {fast slow} {
-    lappend failing {*}[path_cells [find_timing_paths -path_delay min -corner $corner -slack_max 3 -group_path_count 5000 -endpoint_path_count 1]]
+    lappend failing {*}[path_cells [find_timing_paths -path_delay min -corner $corner -slack_max 6 -group_path_count 5000 -endpoint_path_count 1]]
   }
   if {![llength $failing]} break
   set unrepaired {}

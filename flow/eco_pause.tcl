@@ -98,16 +98,17 @@ puts "eco_pause: [llength $new_cells] cells added, [dict size $touched_nets] net
 # A new cell goes to the free sites nearest to the median of the pins that it connects to, the
 # point of least wire. The centroid that we used before put a cell that joins a distant pin to a
 # cluster halfway between them, with two long wires (release-2: the AND4 that feeds block_open sat
-# 60 um from the selector, and block_open's input arrived 80 ps late at SS). An ECO square of the
-# floorplan takes a cell only when the square lies within 20 um of that point, because global
-# placement put the selector's loop at the west edge, about 125 um from the square meant for it,
-# and the loop's slack leaves no room for the detour (pause-1).
+# 60 um from the selector, and block_open's input arrived 80 ps late at SS). An ECO square (the
+# register file's 16 um one and the 8 um one beside the selector's loop) takes a cell only when it
+# lies within 20 um of that point, because the loop's slack leaves no room for a detour (pause-1).
 set squares {}
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} continue
   set box [$blockage getBBox]
-  if {[$box getDX] == 16 * $dbu && [$box getDY] == 16 * $dbu} {
-    lappend squares [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach size {8 16} {
+    if {[$box getDX] == $size * $dbu && [$box getDY] == $size * $dbu} {
+      lappend squares [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
   }
 }
 if {[llength $squares] != 2} { error "eco_pause: found [llength $squares] ECO squares, expected 2" }

@@ -3,6 +3,15 @@ source flow/setup.tcl
 read_db $build/eco.odb
 source flow/rc.tcl
 
+# The selector loop's ECO square was hard while the base was placed. Soft, it takes filler like the
+# register file's square, and the ECO finds both alike.
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box getDX] == 8 * $dbu && [$box getDY] == 8 * $dbu} { $blockage setSoft }
+}
+
 # Filler in every row. The one-site filler closes every gap, so no row is left open. The legalizer
 # wants fillers of each threshold flavour in the design, SLVT and RVT too (DPL-0050, final-1).
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL \
@@ -10,7 +19,6 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 global_connect
 check_placement -verbose
 
-set block [ord::get_db_block]
 set open_sites 0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} { incr open_sites }

@@ -179,11 +179,11 @@ foreach channel_left [list [expr {$cluster_left + $sram_width}] [expr {$cluster_
 }
 
 # ECO room
-# The pause bit adds about 60 gates and 3 flops beside the selector and the register file. Global
-# placement leaves these two squares empty, so free sites remain there after legalization.
+# The pause bit adds about 60 gates and 3 flops beside the selector's loop and the register file.
+# Global placement leaves 16 um squares empty there, so free sites remain after legalization. The
+# register file's square is set here. The loop's square follows the loop, which only global
+# placement can place, so it is set in that stage.
 set center [expr {($core_left + $core_right) / 2}]
-create_blockage -region [list [expr {$center - 8}] [expr {$core_bottom + $sram_height + 14}] \
-  [expr {$center + 8}] [expr {$core_bottom + $sram_height + 30}]] -soft
 create_blockage -region [list [expr {$center - 8}] [expr {$core_top - 20}] \
   [expr {$center + 8}] [expr {$core_top - 4}]] -soft
 

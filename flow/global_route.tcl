@@ -39,47 +39,15 @@ selector_margin_clear
 source flow/hold_kinds.tcl
 hold_kinds "global_route: before hold repair" 5
 set buffers_before [llength [get_cells -quiet hold*]]
-repair_timing -hold -hold_margin 5
-puts "global_route: [expr {[llength [get_cells -quiet hold*]] - $buffers_before}] hold buffers"
 
-# Hold from the input ports
-# On extracted wires, paths from input ports to registers behind a clock slew buffer came out up
-# to 24 ps worse than these estimates (route-2: scan_in[1] to act_write_data[23] at -20.3 ps at
-# FF, +4.8 ps here). Each such endpoint under 25 ps at FF gets a BUFx2 in front of it, up to
-# three in a row.
-set port_hold_buffers 0
-set port_hold_skipped {}
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set candidates {}
-  foreach path [find_timing_paths -from [all_inputs] -path_delay min -corner fast -slack_max 25 \
-      -group_path_count 1000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    if {![$pin is_top_level_port]} { lappend candidates $pin }
-  }
-  # A buffer costs about 20 ps of setup at SS. r_ready took one on its way to a clock gate enable
-  # and missed setup by 19.2 ps (signoff-2), so an endpoint with less than 60 ps is left to the ECO.
-  # Paths found earlier are freed by the next search, so the endpoints are listed first.
-  set endpoints {}
-  foreach pin $candidates {
-    set setup_paths [find_timing_paths -to $pin -path_delay max -corner slow]
-    if {[llength $setup_paths] && [get_property [lindex $setup_paths 0] slack] < 60} {
-      dict set port_hold_skipped [get_full_name $pin] 1
-      continue
-    }
-    lappend endpoints $pin
-  }
-  if {![llength $endpoints]} break
-  global_route -start_incremental
-  foreach pin $endpoints {
-    insert_buffer -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name port_hold_buffer
-    incr port_hold_buffers
-  }
-  detailed_placement -max_displacement {60 60}
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  sta::worst_slack_cmd max
-}
-puts "global_route: $port_hold_buffers hold buffers on paths from input ports, [dict size $port_hold_skipped] endpoints left for their setup"
+# Margins by kind of endpoint, as at the tree stage but from this estimate's loss (holdstep-1). The
+# chain heads' 37 ps covers the input wire that these estimates overstate (route-2: scan_in[1] to
+# act_write_data[23], +4.8 ps here and -20.3 ps extracted), for which a BUFx2 went in front of every
+# port endpoint under 25 ps before (835 buffers in grt-6).
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+repair_hold_by_kind {scan_port 37 sram 16 data 9 port 11 scan_input 8}
+set_dont_use $dont_use_cells
+puts "global_route: [expr {[llength [get_cells -quiet hold*]] - $buffers_before}] hold buffers"
 hold_kinds "global_route: after hold repair" 5
 
 global_route -start_incremental

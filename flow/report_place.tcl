@@ -38,9 +38,43 @@ report_checks -path_delay max -corner slow -from $selector_flops -to $selector_f
   -group_path_count 5 -format full_clock_expanded -digits 1 > $stem.selector.txt
 set selector_slack [worst_slack max slow -from $selector_flops -to $selector_flops]
 
-# Utilization of the core, taps and macros included
+# Where the loop lands against its ECO square (8 um, hard until the final stage), from the loop's
+# worst 50 paths
 set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set loop_cells [dict create]
+foreach path [find_timing_paths -path_delay max -corner slow -from $selector_flops -to $selector_flops \
+    -group_path_count 50 -endpoint_path_count 1] {
+  foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+    set cell [get_cells -of_objects $pin]
+    dict set loop_cells [get_full_name $cell] $cell
+  }
+}
+set sx 0.0
+set sy 0.0
+foreach cell [dict values $loop_cells] {
+  lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+  set sx [expr {$sx + $x / double($dbu)}]
+  set sy [expr {$sy + $y / double($dbu)}]
+}
+set loop_x [expr {$sx / [dict size $loop_cells]}]
+set loop_y [expr {$sy / [dict size $loop_cells]}]
+set square_distance ""
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box getDX] != 8 * $dbu || [$box getDY] != 8 * $dbu} continue
+  set cx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set cy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set distance [expr {abs($cx - $loop_x) + abs($cy - $loop_y)}]
+  if {$square_distance eq "" || $distance < $square_distance} {
+    set square_distance $distance
+    set square_x $cx
+    set square_y $cy
+  }
+}
+if {$square_distance eq ""} { error "report: no ECO square found" }
+
+# Utilization of the core, taps and macros included
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
 set cell_area 0.0
@@ -80,6 +114,8 @@ puts $summary [format "setup TNS (ps)            %s" $tns]
 puts $summary [format "hold WNS (SS, ps)         %s" $hold_slow]
 puts $summary [format "hold WNS (FF, ps)         %s" $hold_fast]
 puts $summary [format "selector loop slack (ps)  %s" $selector_slack]
+puts $summary [format "selector loop at (um)     %.1f %.1f, %d registers" $loop_x $loop_y [dict size $loop_cells]]
+puts $summary [format "loop's ECO square (um)    %.1f %.1f, %.1f from the loop" $square_x $square_y $square_distance]
 puts $summary [format "global route overflow     %d" $overflow]
 puts $summary [format "cells                     %d" $cells]
 puts $summary [format "SLVT cells                %d" $slvt]

@@ -79,3 +79,13 @@ handoff-4,handoff,,,,,,,,"make handoff on the release-2 databases, models withou
 ecoa-1,eco,,,,,,,,"release-2's ECO place.odb routed again as its first attempt: DRT-1231 on the same SE pin (gemv_datapath.g_lane[10]...code[0]) at 50-60% of the first pass after 14.5 min, 26.0 GB"
 ecoa-2,eco,6.6,0.0,2.7,,0,,,"release-2's ECO place.odb, the 77 nets whose base wire is split on a pin released before routing: one attempt, 0 markers, 41 min, 26.9 GB; setup -91.5 ps at SS before repair, 324 swaps"
 ecoa-3,eco,21.1,0.0,2.6,,0,,,"SDFHx4 stall flops, INVx4, gated bits and cone taps buffered (127 cells added, 0 moved, 5 removed), median placement, and the check of ecoa-2: one attempt, 0 markers; setup -24.7 ps at SS before repair (12 endpoints), 85 swaps; selector loop 52.4 ps; not signed off"
+place-13,place,53.6,0.0,-7.5,0,,6754.5,46539,"selector ECO square moved in the floorplan to just east of where release-2's global placement put the loop: the loop moved 40 um south, to (45.6, 150.4) um, 50.2 um from the square; loop 56.5 ps"
+place-14 (stopped),global_place,,,,,,,,"square set after global placement at the loop, cells inside unplaced, global_placement -incremental: HPWL 607k to 675k um (+11%), stopped"
+place-15,place,-146.0,-6970.5,-9.6,0,,,46258,"16 um hard blockage on the loop after global placement, cleared by the legalizer: DPL-0033 first (the square covered 61 row end caps at x 36.3 um), then loop -146.0 ps at placement"
+place-16,place,-7.7,-12.7,-9.3,0,,,46258,"8 um hard blockage on the loop: loop -7.7 ps at placement"
+place-17,place,47.3,0.0,-9.3,0,,,,"control: place-16's global placement without the square: loop 61.3 ps"
+place-18,place,35.9,0.0,-9.3,0,,,46258,"8 um hard square at the nearest spot that covers none of the cells on the loop's 50 worst paths (flow/eco_room.tcl): square at (52.8, 180.7) um, 10.0 um from the loop's registers; loop 61.5 ps"
+cts-20,cts,11.9,,5.0,,,,,"test on place-13: free tree root hung on the gated trunk (178 ps), 7 delay buffers removed; scan chains restitched by leaf, 5824 to 621 links between leaves, 27146 to 22231 um; FF endpoints under 5 ps before repair: scan input 126, data 249, port 391, SRAM 236; 1996 hold buffers at a flat 5 ps"
+cts-21 (stopped),cts,12.0,,8.1,,,,,"place-18, hold margins by kind in rounds: 2441 hold buffers; chain 0 ended on selector.reserved, and one BUFx2 took the free/gated gap from +10.9 to -11.4 ps"
+cts-22,cts,31.2,,8.1,,,,,"place-18, HB1xp67 to HB4xp67 freed for hold repair, no chain end on a selector register, gap under 11 ps kept: 1228 hold buffers; 623 of 8020 scan links change leaf (5783 by location), 21777 um (27443)"
+grt-7,global_route,20.8,0.0,8.0,0,,,,"cts-22 routed globally, hold by kind (chain heads 37, SRAM 16, port 11, data 9, scan input 8 ps): 44 hold buffers, no port pass (835 in grt-6); TT clock slew worst 65.5 ps at activation[2]'s clock pin on these estimates"

@@ -111,11 +111,20 @@ foreach inst [concat [dict values $banks] [dict values $srams]] {
     }
   }
 }
+# ECO room: the register file's 16 um square from the floorplan, and the selector loop's 8 um square
+# once global placement has set it
 set soft 0
+set squares [dict create 8 0 16 0]
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} { incr soft }
+  set box [$blockage getBBox]
+  foreach size {8 16} {
+    if {[$box getDX] == $size * $dbu && [$box getDY] == $size * $dbu} { dict incr squares $size }
+  }
 }
-if {$soft < 4} { fail "found $soft soft blockages, expected two channel mouths and two ECO regions" }
+if {$soft < 3} { fail "found $soft soft blockages, expected two channel mouths and the register file's ECO square" }
+if {[dict get $squares 16] != 1} { fail "found [dict get $squares 16] ECO squares of 16 um, expected the register file's" }
+if {[dict get $squares 8] != 1} { fail "found [dict get $squares 8] ECO squares of 8 um, expected one beside the selector loop" }
 
 # Pins by edge, supplies on the M9 mesh
 foreach bterm [$block getBTerms] {
