@@ -324,7 +324,14 @@ both clocks run at 10 ns. ``scan_en`` opens every clock gate through its test
 enable, so the gates' enable logic is observed in capture. Eight chains run
 from ``scan_in[i]`` to ``scan_out[i]``, and ``clk`` and ``axi_clk`` flops sit on
 separate chains, so no chain changes clock. The reset synchronizers are not
-scanned. Scan is inserted by the flow. The RTL holds the ports, with
+scanned. Scan is inserted by the flow. The chains are first stitched by
+location after global placement, and stitched again once the clock trees are
+built. Each chain then takes whole clock leaves from a strip of the core, down
+its west half and back up its east half, so that most links join two flops on
+one leaf buffer or clock gate and need no hold buffer (in ``cts-22``, 623 of
+the 8,020 links change leaf, against 5,783 by location). The chains on each
+clock differ in length by at most one leaf. No chain ends on a selector
+register, whose wire to ``scan_out`` would load the selector's loop. The RTL holds the ports, with
 ``scan_out`` tied low.
 
 Units
@@ -488,9 +495,19 @@ east column, and the AXI4-Lite port, clocks, resets and scan ports are on the
 north edge. Each bus keeps its bit order.
 
 Cells are kept out of the pin channels and of 2 µm halos around every macro.
-Soft blockages cover the mouths of the two pin channels. Two soft blockages of
-16 µm by 16 µm, one above the selector and one at the north center beside the
-register file, keep free sites for the pause ECO.
+Soft blockages cover the mouths of the two pin channels. Two squares keep free
+sites for the pause ECO. A soft blockage of 16 µm by 16 µm at the north center,
+beside the register file, is set in the floorplan. The selector's loop has no
+place until global placement, and a square set ahead of it moved the loop
+rather than the other way round, so its square is set after global placement
+(``flow/eco_room.tcl``). The script finds the registers of the loop's 50 worst
+paths and puts an 8 µm square, as a hard blockage, at the nearest spot that
+covers none of the cells on those paths. The legalizer clears it, and the
+final stage makes it soft. In ``place-18`` the loop's registers sit at
+(43.8, 180.7) µm, at the west end of their rows, and the square is centered
+at (52.8, 180.7) µm. A 16 µm square, or one laid over the loop's own cells,
+cost the loop 200 ps and 69 ps of slack at placement (runs ``place-15`` and
+``place-16``).
 
 Power
 -----
@@ -550,6 +567,46 @@ After detailed routing, the remaining misses are repaired on extracted wires
 by swapping a cell's threshold flavour, which keeps its footprint and every
 wire. A driver over the slew limit or a cell on a path short of setup goes to
 SLVT, and one cell on a path short of hold goes to RVT. RVT appears only there.
+The swaps aim at 17 ps of setup slack at SS and 6 ps of hold slack, so that
+sign-off keeps 15 ps and 5 ps.
+
+The tree builder gives the free registers of ``clk`` a tree of their own,
+which it balances against the clock gates' tree with a chain of delay buffers
+from the root. A path between a free and a gated register then shares only the
+port buffer, and the 5% derates on both sides of the rest cost it about 15 ps.
+The flow therefore hangs the free tree's root on the gates' trunk, at the net
+whose arrival comes closest below its own, removes the delay chain, and makes
+up the rest of the balance with buffers below that point. In ``cts-22`` the
+root hangs on a net that the clock reaches 182 ps after the port at SS.
+
+Hold is repaired at the tree stage and after global routing, with a margin for
+each kind of endpoint: the 90th percentile of its loss from that stage's wire
+estimate to extracted wires at FF, plus 5 ps (run record *Hold steps from
+stage estimates to extracted wires*). The scan chain heads, whose input wire the estimates
+overstate, take their worst loss. Hold repair may use the delay cells
+HB1xp67 to HB4xp67, which the rest of the flow does not use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint kind
+     - tree stage
+     - global route
+   * - scan chain head (from ``scan_in``)
+     - 35 ps
+     - 37 ps
+   * - SRAM input pin
+     - 15 ps
+     - 16 ps
+   * - other input port to register
+     - 9 ps
+     - 11 ps
+   * - functional data pin
+     - 9 ps
+     - 9 ps
+   * - scan input
+     - 8 ps
+     - 8 ps
 
 Pause ECO
 ---------
@@ -564,7 +621,7 @@ Provision in the base
 ~~~~~~~~~~~~~~~~~~~~~
 
 The base keeps at least 60 ps of setup slack on the selector's loop at the
-slow corner (91.1 ps on extracted wires in run ``final-4``), reserves bit 8 of
+slow corner (109.0 ps on extracted wires in run ``final-5``), reserves bit 8 of
 ``CTRL`` and ``STATUS``, and leaves the free sites named in the floorplan
 section. The ECO may add or move at most 300 cells, keeps the clock tree, the
 macros and the base flops, hangs its new flops on existing clock leaves and
@@ -619,8 +676,8 @@ every base file and digest alone, so make still rebuilds the base exactly.
    independent draws, or the script stops. Sign-off's equivalence check then
    proves the ECO netlist against the patched netlist.
 3. ``flow/eco_pause.tcl`` places each new cell at the free sites nearest to
-   the cells it connects to, and uses an ECO square only where one lies within
-   20 µm of that point. Each new flop takes the clock leaf and scan enable of
+   the median of the pins it connects to, and uses an ECO square only where
+   one lies within 20 µm of that point. Each new flop takes the clock leaf and scan enable of
    the nearest base flop on the same ungated clock, and goes into the scan
    chain just ahead of it. The global router's ECO round spans the patch: it
    starts before the first edit, notes every net whose pins change, and at the
@@ -629,12 +686,14 @@ every base file and digest alone, so make still rebuilds the base exactly.
    on M1 to M3 over a new cell.
 4. ``flow/eco_detail.tcl`` runs the detailed router over the whole block along
    those global routes, and so sees every net's metal near the new cells.
-   Most nets keep their wires: sign-off counted 631 rerouted nets in
-   ``pause-12``. The router can stop on a pin without an access point
-   (DRT-1231), on a net that the ECO did not touch. ``flow/eco_detail.sh``
-   then lists the pin, and the next of up to three attempts takes the wire
-   off that pin's net, which the router then routes again along its global
-   route.
+   Most nets keep their wires. Before routing, the stage takes the wire off
+   every base net that the router had cut exactly on a gcell line inside one
+   of its pins (92 nets in ``pause-13``), because a routing worker whose box
+   ends on that line holds the pin without an access point, and stops with
+   DRT-1231 (run record *ECO stage: one routing attempt, and the paths that
+   its repair starts from*). ``flow/eco_detail.sh`` keeps a retry: a pin
+   that still stops the router is listed, and the next of up to three
+   attempts takes the wire off its net.
    Earlier runs held every other net as fixed special metal instead, and the
    router takes no corner spacing against that, which left markers that only
    sign-off found (run record *Pause ECO on the routed base*).
@@ -657,4 +716,14 @@ stopped twice with DRT-1231 and the third attempt ended with no marker; setup
 was +6.2 ps at SS after 320 swaps, hold +2.7 ps at FF, the selector loop
 80.1 ps, and sign-off passed with ``--release`` (run record *Pause ECO on the
 routed base*).
+
+On the base of the release 1.2 flow (run ``pause-13``), with the stall
+flops in SDFHx4, the gated bits buffered like the readers they replace and
+each new cell at the median of its pins, the patch adds 124 cells and moves
+none, and 121 of them go to the two ECO squares. The detailed router ended its
+one attempt with no marker, and sign-off counts 697 rerouted nets. Setup at
+SS was -22.85 ps before the swaps, on a path from ``entry_valid[1]`` through
+the stall term's AOI21 and OAI21 into a clock-gate enable, and +19.3 ps after
+98 swaps. Hold at FF is +2.9 ps. Every sign-off check of the ECO level passed
+but the record, which was then renewed.
 

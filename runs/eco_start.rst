@@ -203,3 +203,56 @@ ECO level, and the shift mode. The figures of the three suspects come from
 our own STA sessions on ``release-2``'s databases, and the estimates from
 global-route parasitics. Nothing here was run on a base other than release
 1.1's.
+
+On the base of the recovery flow
+--------------------------------
+
+``pause-13`` ran the stage with both fixes on ``final-5``, whose selector
+loop has its ECO square beside it (run record *Base recovery: scan by leaf, a
+shared clock trunk and hold margins by kind*). The patch added 124 cells, 121
+of them aimed at an ECO square, and the new flops joined leaves and chains
+beside their neighbours (``pause_seen`` and ``block_open`` on
+``clknet_leaf_2_clk_regs``, ahead of two ``entry_index`` flops). The stage
+released 92 nets cut on a pin, and the router ended its only attempt with no
+marker::
+
+    eco_detail: 92 nets released for a wire cut on one of their pins
+    eco_detail: 0 router markers, 0 nets of two or more pins without a wire
+
+The repair began at -22.85 ps at SS, with three endpoints below zero, all on
+paths from ``entry_valid[1]`` through the stall term (``eco_cell_3``, an
+AOI21x1, and ``eco_cell_4``, an OAI21x1, 62.9 ps together) into the enable of
+a clock gate (``_62979_/ENA``). Those paths lie outside the selector loop, so
+the base's 60 ps provision doesn't reach them, and the patch itself takes the
+slack. 98 swaps (96 to SLVT) brought setup to +19.34 ps. The -10 ps aim is
+missed after three attempts (``ecoa-2``, ``ecoa-3``, ``pause-13``). A fourth
+would give the base margin on the clock-gate enables that ``entry_valid``
+reaches, as it has on the loop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``release-2``
+     - ``ecoa-3``
+     - ``pause-13``
+   * - cells added, moved
+     - 71, 0
+     - 127, 0
+     - 124, 0
+   * - routing attempts, markers
+     - 3, 0
+     - 1, 0
+     - 1, 0
+   * - setup at SS before the swaps
+     - -91.78 ps
+     - -24.70 ps
+     - -22.85 ps
+   * - swaps
+     - 320
+     - 85
+     - 98
+   * - setup, hold at FF after
+     - +6.22 ps, +2.66 ps
+     - +21.06 ps, +2.61 ps
+     - +19.34 ps, +2.89 ps

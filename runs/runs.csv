@@ -89,3 +89,11 @@ cts-20,cts,11.9,,5.0,,,,,"test on place-13: free tree root hung on the gated tru
 cts-21 (stopped),cts,12.0,,8.1,,,,,"place-18, hold margins by kind in rounds: 2441 hold buffers; chain 0 ended on selector.reserved, and one BUFx2 took the free/gated gap from +10.9 to -11.4 ps"
 cts-22,cts,31.2,,8.1,,,,,"place-18, HB1xp67 to HB4xp67 freed for hold repair, no chain end on a selector register, gap under 11 ps kept: 1228 hold buffers; 623 of 8020 scan links change leaf (5783 by location), 21777 um (27443)"
 grt-7,global_route,20.8,0.0,8.0,0,,,,"cts-22 routed globally, hold by kind (chain heads 37, SRAM 16, port 11, data 9, scan input 8 ps): 44 hold buffers, no port pass (835 in grt-6); TT clock slew worst 65.5 ps at activation[2]'s clock pin on these estimates"
+route-5,detail_route,,,,,0,,,"grt-7 routed to zero markers in eight passes (13463 after the first); 54 min at 8 threads, peak 24.5 GB"
+eco-8,eco,18.0,0.0,2.0,,0,,48604,"threshold swaps on route-5 aiming at 17 ps setup and 6 ps hold: from setup +0.42 ps (release-2: -6.32 ps) and hold -0.50 ps at FF; 254 swaps (246 SLVT, 8 RVT); one scan link left at +2.0 ps at FF, its launch flop on the worst setup path"
+final-5,final,18.0,0.0,2.0,,0,7081.1,48604,"own extraction of eco-8 with filler: selector loop 109.0 ps; worst setup path common to clkbuf_1_1__f_clk (114 ps), CRPR 19.0 ps; clk mean insertion 307.5 ps at SS, skew 93.1 ps; 1,272 hold buffers, all HB cells"
+signoff-6,signoff,18.0,0.0,2.0,,0,6970.1,44799,"signoff --release on final-5: every check passes but record (cell area 6970.1 against 7256.4, wire length 749.8 against 770.3 mm); port skew 35.1 ps, clock-pin slew 38.5 ps, IR 2.29%, 111.84 mW (standard cells 18.23 mW)"
+signoff-7,signoff,18.0,0.0,2.0,,0,6970.1,44799,"signoff --record on final-5: SIGNOFF PASS, runs/signoff.csv renewed for the base"
+signoff-8,signoff,18.0,0.0,2.0,,0,6970.1,44799,"signoff --release on final-5 after the record: SIGNOFF PASS (29 checks); own checks and port trace pass (selector loop 109.0 ps, trees 307.5 and 319.3 ps at SS)"
+pause-13,eco,19.3,0.0,2.9,,0,7091.8,48724,"pause ECO on final-5: 124 cells added, 0 moved, 121 in the ECO squares; 92 nets cut on a pin released before routing, one detailed-routing attempt, 0 markers; setup -22.85 ps at SS before 98 swaps (96 SLVT), +19.34 ps after; selector loop 62.4 ps"
+signoff-9,signoff,19.3,0.0,2.9,,0,6980.8,44919,"ECO signoff --release on pause-13: every check passes but record (against release-2's ECO figures); frozen 124 added, 0 moved, 4 removed, 96 resized, 697 nets rerouted; port skew 34.7 ps, IR 2.29%, 111.86 mW"

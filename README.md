@@ -15,52 +15,64 @@ next stepping's debug firmware. It is made by a script on the routed base
 database and keeps its pins, outline, macros and clock tree (specification,
 section Pause ECO; interface, section Pause).
 
-<img src="runs/gemv_engine_routed.png" alt="routed gemv_engine" width="240">
+<img src="runs/gemv_engine_routed.png" alt="routed gemv_engine, run final-5" width="240">
 
 Release 1.1 is commit b91e437, and both levels are signed off there. `make
 signoff` in a clean clone of it (`release-2`) built both levels to GDS, and
 `signoff run --release` gives SIGNOFF PASS for the base, `gemv_engine` (28
 checks), and for the ECO revision, `gemv_engine_eco` (29 checks). The
-project's own checks pass on both. `make handoff` in the same clone wrote the
-hand-off views of both levels and cross-checked them (clock-to-output of
-`r_valid` at SS, TT and FF: 492.0, 357.7 and 281.7 ps for the base, 492.4,
-358.0 and 282.0 ps for the ECO revision).
+project's own checks pass on both. Release 1.0 (commit 2e7b361, run
+`release-1`) signed off the base alone.
 
-Release 1.0 (commit 2e7b361, run `release-1`) signed off the base alone. Its
-ECO revision failed on routing, DRC and LVS where the new routes met base
-wires that had been held in place. Release 1.1 routes the ECO with the global
-router's ECO round and the detailed router over the whole block, and leaves
-the base's files and figures as they were.
+Main now carries the flow of release 1.2, a recovery pass on the same RTL,
+outline, pins and limits: scan chains restitched by clock leaf after the
+trees, the free clock tree hung on the gated trunk, hold margins by endpoint
+kind, the selector loop's ECO square set beside the loop, a sturdier ECO
+stage, and hand-off notes that give the derate and uncertainty that the
+timing views leave out. Its figures below come from the working build of that
+flow (runs `place-18` to `signoff-7`, and `pause-13` for the ECO). Release 1.2
+itself, `make signoff` and `make handoff` in a clean clone from synthesis, has
+not been run yet.
 
 ## Targets and results
 
-Figures are from `release-2`: `make signoff` in a clean clone of release 1.1.
-The clone's base stages were built from synthesis on (`signoff-5`), and
-their inputs are unchanged since. Its ECO stages were built at the release
-commit.
+The specification's targets, from the working build of the release 1.2 flow,
+with release 1.1's figures (`release-2`) beside them:
 
-| target | specification | base `gemv_engine` | ECO `gemv_engine_eco` | run |
+| target | specification | base, release 1.2 flow | ECO, release 1.2 flow | release 1.1, base and ECO | run |
+|---|---|---|---|---|---|
+| core clock, setup at SS | 1.1 GHz (0.909 ns) | WNS +18.0 ps | WNS +19.3 ps | +5.8 ps, +6.2 ps | `signoff-6`, `signoff-9` |
+| hold at SS and FF | no violation | +6.6 ps SS, +2.0 ps FF | +7.5 ps SS, +2.9 ps FF | +2.8 ps FF, +2.7 ps FF | `signoff-6`, `signoff-9` |
+| selector loop at SS, extracted | base at least 60 ps, ECO meets setup | 109.0 ps | 62.4 ps (limit: meets setup) | 89.1 ps, 80.1 ps | `signoff-8`, `pause-13`, `make selector-loop` |
+| dense tile, one vector | at most 300 cycles | 288 cycles | 288 cycles, PAUSE clear | the same | bench `+test=workload` |
+| tile with half its groups zero | at most 184 cycles | 172 cycles | 172 cycles, PAUSE clear | the same | bench `+test=workload` |
+| selection to accumulator update | at most 8 cycles | 6 cycles | 6 cycles | the same | `make latency` |
+| cells | about 48,000 | 37,098 synthesized, 44,799 placed | 37,071 synthesized, 44,919 placed | 49,146 and 49,212 placed | `signoff-6`, `signoff-9` |
+| ECO cells added or moved | at most 300 | | 124 added, 0 moved (4 removed, 96 resized, 697 nets rerouted) | 71 added, 0 moved | `signoff-9`, `frozen` |
+| utilization | 56% at the floorplan | 57.9% routed | 58.0% routed | 58.6% | `signoff-6` |
+| outline | about 2:3, portrait | die 172.26 × 257.31 µm | the same (frozen) | the same | |
+| SLVT share | at most 25% of cells | 0.7% | 0.9% | 0.2%, 0.8% | `final-5`, `pause-13` |
+| tree insertion, clk against axi_clk | within 30 ps at SS | 307.5 and 319.3 ps, 11.8 ps apart | 308.3 and 319.5 ps, 11.2 ps apart | 321.7 and 336.4 ps | `make clock-trees` |
+| port skew | 5% of the period (45.5 ps) | 35.1 ps | 34.7 ps | 19.7 ps, 19.8 ps | `signoff-6`, `signoff-9` |
+| clock-pin slew | at most 60 ps at TT | 38.5 ps | 38.5 ps | 31.5 ps | `signoff-6`, `signoff-9` |
+| static IR drop | at most 3% per rail | 2.29% | 2.29% | 2.61%, 2.62% | `signoff-6`, `signoff-9` |
+| power on the workload (estimate) | | 111.84 mW, 93.61 mW of it the macros' | 111.86 mW, 93.61 mW of it the macros' | 112.09 mW, 112.12 mW | `signoff-6`, `signoff-9` |
+| routing markers, DRC, LVS | none | none | none | none | `signoff-6`, `signoff-9` |
+
+The recovery pass set targets of its own:
+
+| figure | release 1.1 (`release-2`) | target | release 1.2 flow | run |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.1 GHz (0.909 ns) | WNS +5.8 ps | WNS +6.2 ps | `release-2`, sign-off |
-| hold at SS and FF | no violation | +5.2 ps SS, +2.8 ps FF | +6.2 ps SS, +2.7 ps FF | `release-2`, sign-off |
-| selector loop at SS, extracted | base at least 60 ps, ECO meets setup | 89.1 ps | 80.1 ps (limit: meets setup) | `release-2`, `make selector-loop` |
-| dense tile, one vector | at most 300 cycles | 288 cycles | 288 cycles, PAUSE clear | bench `+test=workload` |
-| tile with half its groups zero | at most 184 cycles | 172 cycles | 172 cycles, PAUSE clear | bench `+test=workload` |
-| selection to accumulator update | at most 8 cycles | 6 cycles | 6 cycles | `make latency` |
-| cells | about 48,000 | 37,098 synthesized, 49,146 placed | 37,071 synthesized, 49,212 placed | `release-2` |
-| ECO cells added or moved | at most 300 | | 71 added, 0 moved (5 removed, 310 resized, 571 nets rerouted) | `release-2`, `frozen` |
-| utilization | 56% at the floorplan | 58.6% routed | 58.6% routed | `release-2` |
-| outline | about 2:3, portrait | die 172.26 × 257.31 µm | the same (frozen) | `release-2` |
-| SLVT share | at most 25% of cells | 0.2% | 0.8% | `release-2`, `make vt-share` |
-| tree insertion, clk against axi_clk | within 30 ps at SS | 321.7 and 336.4 ps, 14.7 ps apart | 322.0 and 336.8 ps, 14.8 ps apart | `release-2`, `make clock-trees` |
-| port skew | 5% of the period (45.5 ps) | 19.7 ps | 19.8 ps | `release-2`, sign-off |
-| clock-pin slew | at most 60 ps at TT | 31.5 ps | 31.5 ps | `release-2`, sign-off |
-| static IR drop | at most 3% per rail | 2.61% | 2.62% | `release-2`, sign-off |
-| power on the workload (estimate) | | 112.09 mW, 93.61 mW of it the macros' | 112.12 mW, 93.61 mW of it the macros' | `release-2`, sign-off |
-| routing markers, DRC, LVS | none | none | none | `release-2`, sign-off |
+| hold buffers, all stages | 5,665 | at most 2,000 | 1,272 | `cts-22`, `grt-7` |
+| setup WNS at SS, extracted, base | +5.8 ps | at least +15 ps | +18.0 ps | `signoff-6` |
+| hold WNS at FF, extracted, base | +2.8 ps | at least +5 ps | +2.0 ps, missed on one scan link | `signoff-6` |
+| standard-cell power on the workload | 18.48 mW | lower | 18.23 mW | `signoff-6` |
+| ECO detailed routing | three attempts | one attempt, no marker | one attempt, no marker | `pause-13` |
+| ECO setup WNS at SS before its repair | -91.8 ps | -10 ps or better | -22.85 ps, missed (open item) | `pause-13` |
 
 Runs are named by stage and number in `runs/runs.csv`. The macro figures rest
 on the SRAMs' typical-only models, so the power and IR figures are estimates.
+The standard-cell power is the sign-off total less the macros' 93.61 mW.
 
 ## Layout of the repository
 
@@ -107,9 +119,13 @@ the RTL.
 level and the port trace. `make handoff` writes the hand-off views of both
 levels under `build/handoff/LEVEL/`: GDS, a LEF abstract, Liberty at SS, TT
 and FF (each from a session with that corner alone, and from the functional
-SDC without its driving cell), the netlist, SPEF, a standalone SDC for each
-mode and corner with the port delays as numbers, and the pin order, checked
-against each other. `make handoff-views LEVEL=NAME` does the same for one
+SDC without its driving cell and output loads), the netlist, SPEF, a
+standalone SDC for each mode and corner with the port delays as numbers, and
+the pin order, checked against each other. `write_timing_model` applies
+neither the 5% derates nor the clock uncertainty, so each port's flat timing
+is compared with its arc, and the figures that the chip must add stand in the
+integration notes (section Timing views). The check fails when those figures
+no longer match the views, and `make handoff-doc RUN=NAME` writes them again. `make handoff-views LEVEL=NAME` does the same for one
 level from its final files as they stand, and `make test-handoff-check` runs
 that check on bad views.
 
@@ -143,40 +159,50 @@ The outline is fixed with it: core 170.10 × 255.15 µm, die
 
 ## Status
 
-The base was closed in runs `route-4`, `eco-7` and `final-4` (run records
-`runs/closure_route4.rst` and `runs/eco.rst`) and signed off in `signoff-4`.
-`signoff-5`, `release-1` and `release-2` rebuilt it from a clean clone with
-the same figures within the recorded limits.
+Release 1.1 was closed in runs `route-4`, `eco-7` and `final-4` (run records
+`runs/closure_route4.rst` and `runs/eco.rst`), signed off in `signoff-4`, and
+rebuilt from clean clones in `signoff-5`, `release-1` and `release-2`.
 
-The pause ECO is specified in the interface (section Pause) and the
-specification (section Pause ECO), reviewed (design review, rows P-1 to P-6),
-and verified on the patched copy by the bench (`+test=pause` and the pause
-runs of `+test=mixed`, on the RTL and on both netlists), by the port trace
-with and without pauses, and by mutants (29 of 30, 19 of 20). Its netlist
-change is derived from the patched synthesis by `scripts/eco_patch.py`: 71
-cells, 21 base readers moved onto the gated valid bits, 5 dead cells removed,
-and sign-off proves the result equal to the patched netlist. The new flops sit
-on existing clock leaves and in existing scan chains, and the clock tree, pins
-and outline are unchanged (`frozen` passes).
+The release 1.2 flow was run once in the working build (run record
+`runs/base_recovery.rst`). The scan chains are stitched again by clock leaf
+once the trees are built, so 623 of the 8,020 links change leaf, against 5,783
+when stitched by location. The free registers' tree hangs on the gated trunk
+182 ps after the port at SS, in place of about 155 ps of its own delay
+buffers. Hold is repaired with a margin for each kind of endpoint, taken from
+the measured loss between each stage's estimate and extracted wires (run
+record `runs/hold_steps.rst`), and may use the HB delay cells. Hold buffers
+fell from 5,665 to 1,272 (`cts-22`, `grt-7`), setup at SS rose to +18.0 ps,
+and the standard-cell power on the workload fell from 18.48 to 18.23 mW. The
+base's sign-off passed (`signoff-7`, with the record renewed), and so did the
+project's own checks.
 
-The ECO's routing was open in release 1.0. There only the changed nets were
-routed, with every other net held as fixed metal, and the router takes no
-corner spacing against that metal. Three ways round it failed (the router over
-every net, stopped in its first pass; held routing; and held routing with
-rounds chosen by a whole-die check). The fourth, now the stage that make runs,
-keeps every unchanged net's global route through the global router's ECO
-round and runs the detailed router over the whole block. In `release-2` the
-router stopped twice on a pin without an access point (DRT-1231), on nets
-that the ECO had not touched. The stage then takes the wire off each such
-net and routes again, in up to three attempts, and the third ended with no
-marker; sign-off found none either (`runs/eco_pause.rst`). A rebuild on
-another base database may need more attempts than three.
+The selector loop's ECO square is set after global placement, at the nearest
+spot beside the loop's registers that covers none of the cells on its worst
+paths, 10 µm from them (`place-18`, specification, section Floorplan). The ECO
+put 121 of its 124 cells in the two squares. Its detailed routing ended in one
+attempt with no marker (`pause-13`). The stops of release 1.1 came from base
+wires that the router had cut exactly on a worker boundary inside a pin, and
+the stage now takes such wires off before routing (run record
+`runs/eco_start.rst`). The retry on DRT-1231 stays as a fallback. ECO
+sign-off passed on every check but the record, which was then renewed.
 
-Other weaknesses, none of them a miss of the base: hold repair still takes
-about 5,500 buffers, most on scan paths whose neighbours sit on different
-clock leaves. The free and gated clock trees part just after the port buffer,
-which costs about 15 ps of derate on paths between them. The floorplan's ECO
-square beside the selector lay about 125 µm from where global placement put
-the selector's loop, so the ECO's cells went beside the loop instead. The
-hand-off Liberty views carry no derate or uncertainty, and the SRAMs'
-figures in them are typical at every corner.
+Open items, listed in `tb/pending`:
+- Hold at FF is +2.0 ps in the base, against the recovery target of +5 ps.
+  One scan link misses it, from the flop that starts the worst setup path,
+  where the threshold swaps find no cell to slow. The next endpoint has
+  +6.7 ps. This is the first attempt.
+- The ECO's setup before its swaps is -22.85 ps at SS, against -10 ps. The
+  stall term's two gates behind `entry_valid[1]` add about 60 ps ahead of
+  base paths into clock-gate enables, which the base's 60 ps provision on the
+  selector loop does not cover. Three attempts (`ecoa-2`, `ecoa-3`,
+  `pause-13`) missed it. The swaps then need 98 cells, against 320 in
+  release 1.1.
+
+Other weaknesses: port skew rose from 19.7 to 35.1 ps (limit 45.5 ps),
+because the free registers now follow the gated trunk's arrival. The hand-off
+views are written without derates, and the figures the chip must add stand in
+the integration notes; those figures, and the pin, supply and scan tables of
+the integration notes, are still release 1.1's and must be written again from
+the release 1.2 run. The SRAMs' figures in the views are typical at every
+corner. Release 1.2 itself, a clean `make signoff` and `make handoff` from
+synthesis, has not been run.
