@@ -725,5 +725,6 @@ one attempt with no marker, and sign-off counts 697 rerouted nets. Setup at
 SS was -22.85 ps before the swaps, on a path from ``entry_valid[1]`` through
 the stall term's AOI21 and OAI21 into a clock-gate enable, and +19.3 ps after
 98 swaps. Hold at FF is +2.9 ps. Every sign-off check of the ECO level passed
-but the record, which was then renewed.
+but the record, which was then renewed, and sign-off with ``--release``
+passed after that (``signoff-11``).
 

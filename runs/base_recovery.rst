@@ -182,5 +182,7 @@ Results
      - 89.1 ps
      - 109.0 ps
 
-Not run: a clean build of this flow from an empty build folder, and the
-hand-off views of this layout beyond the figures in the integration notes.
+``make handoff`` built and checked both levels' views of this layout
+(``handoff-5``), after ``make handoff-doc`` had written the port figures of
+the integration notes again. Not run: a clean build of this flow from an empty
+build folder.

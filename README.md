@@ -173,8 +173,9 @@ the measured loss between each stage's estimate and extracted wires (run
 record `runs/hold_steps.rst`), and may use the HB delay cells. Hold buffers
 fell from 5,665 to 1,272 (`cts-22`, `grt-7`), setup at SS rose to +18.0 ps,
 and the standard-cell power on the workload fell from 18.48 to 18.23 mW. The
-base's sign-off passed (`signoff-7`, with the record renewed), and so did the
-project's own checks.
+base's sign-off passed with `--release` (`signoff-8`, 29 checks, after
+`signoff-7` renewed the record), and so did the project's own checks and the
+port trace.
 
 The selector loop's ECO square is set after global placement, at the nearest
 spot beside the loop's registers that covers none of the cells on its worst
@@ -184,7 +185,12 @@ attempt with no marker (`pause-13`). The stops of release 1.1 came from base
 wires that the router had cut exactly on a worker boundary inside a pin, and
 the stage now takes such wires off before routing (run record
 `runs/eco_start.rst`). The retry on DRT-1231 stays as a fallback. ECO
-sign-off passed on every check but the record, which was then renewed.
+sign-off passed on every check but the record (`signoff-9`), which was then
+renewed (`signoff-10`), and then with `--release` (`signoff-11`, 30 checks),
+and the ECO's own checks pass (selector loop 62.4 ps,
+from `pause_seen`). `make handoff` built and checked both levels' views
+(`handoff-5`; `r_valid` clock-to-output at SS, TT and FF: 433.7, 317.2 and
+250.6 ps for the base, 435.1, 318.4 and 251.8 ps for the ECO revision).
 
 Open items, listed in `tb/pending`:
 - Hold at FF is +2.0 ps in the base, against the recovery target of +5 ps.
@@ -201,8 +207,8 @@ Open items, listed in `tb/pending`:
 Other weaknesses: port skew rose from 19.7 to 35.1 ps (limit 45.5 ps),
 because the free registers now follow the gated trunk's arrival. The hand-off
 views are written without derates, and the figures the chip must add stand in
-the integration notes; those figures, and the pin, supply and scan tables of
-the integration notes, are still release 1.1's and must be written again from
-the release 1.2 run. The SRAMs' figures in the views are typical at every
+the integration notes, written again from this layout (`handoff-5`). The
+pin, supply, clock and scan tables of the integration notes are still
+release 1.1's (`final-4`). The SRAMs' figures in the views are typical at every
 corner. Release 1.2 itself, a clean `make signoff` and `make handoff` from
 synthesis, has not been run.
