@@ -720,7 +720,7 @@ routed base*).
 On the base of the release 1.2 flow (run ``pause-13``), with the stall
 flops in SDFHx4, the gated bits buffered like the readers they replace and
 each new cell at the median of its pins, the patch adds 124 cells and moves
-none, and 121 of them go to the two ECO squares. The detailed router ended its
+none, and 121 of them are aimed at the two ECO squares. The detailed router ended its
 one attempt with no marker, and sign-off counts 697 rerouted nets. Setup at
 SS was -22.85 ps before the swaps, on a path from ``entry_valid[1]`` through
 the stall term's AOI21 and OAI21 into a clock-gate enable, and +19.3 ps after

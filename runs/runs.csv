@@ -95,7 +95,7 @@ final-5,final,18.0,0.0,2.0,,0,7081.1,48604,"own extraction of eco-8 with filler:
 signoff-6,signoff,18.0,0.0,2.0,,0,6970.1,44799,"signoff --release on final-5: every check passes but record (cell area 6970.1 against 7256.4, wire length 749.8 against 770.3 mm); port skew 35.1 ps, clock-pin slew 38.5 ps, IR 2.29%, 111.84 mW (standard cells 18.23 mW)"
 signoff-7,signoff,18.0,0.0,2.0,,0,6970.1,44799,"signoff --record on final-5: SIGNOFF PASS, runs/signoff.csv renewed for the base"
 signoff-8,signoff,18.0,0.0,2.0,,0,6970.1,44799,"signoff --release on final-5 after the record: SIGNOFF PASS (29 checks); own checks and port trace pass (selector loop 109.0 ps, trees 307.5 and 319.3 ps at SS)"
-pause-13,eco,19.3,0.0,2.9,,0,7091.8,48724,"pause ECO on final-5: 124 cells added, 0 moved, 121 in the ECO squares; 92 nets cut on a pin released before routing, one detailed-routing attempt, 0 markers; setup -22.85 ps at SS before 98 swaps (96 SLVT), +19.34 ps after; selector loop 62.4 ps"
+pause-13,eco,19.3,0.0,2.9,,0,7091.8,48724,"pause ECO on final-5: 124 cells added, 0 moved, 121 aimed at the ECO squares; 92 nets cut on a pin released before routing, one detailed-routing attempt, 0 markers; setup -22.85 ps at SS before 98 swaps (96 SLVT), +19.34 ps after; selector loop 62.4 ps"
 signoff-9,signoff,19.3,0.0,2.9,,0,6980.8,44919,"ECO signoff --release on pause-13: every check passes but record (against release-2's ECO figures); frozen 124 added, 0 moved, 4 removed, 96 resized, 697 nets rerouted; port skew 34.7 ps, IR 2.29%, 111.86 mW"
 signoff-10,signoff,19.3,0.0,2.9,,0,6980.8,44919,"ECO signoff --record on pause-13: SIGNOFF PASS, runs/signoff.csv renewed for the ECO level"
 handoff-5,handoff,,,,,,,,"make handoff-doc RUN=handoff-5, then make handoff, on final-5 and pause-13: the integration notes' port figures written again, the ECO's at most 0.7 ps above the base's; hand-off check passes on both levels (r_valid clock-to-output SS/TT/FF 433.7/317.2/250.6 ps base, 435.1/318.4/251.8 ps ECO)"

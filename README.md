@@ -180,7 +180,7 @@ port trace.
 The selector loop's ECO square is set after global placement, at the nearest
 spot beside the loop's registers that covers none of the cells on its worst
 paths, 10 µm from them (`place-18`, specification, section Floorplan). The ECO
-put 121 of its 124 cells in the two squares. Its detailed routing ended in one
+aimed 121 of its 124 cells at the two squares. Its detailed routing ended in one
 attempt with no marker (`pause-13`). The stops of release 1.1 came from base
 wires that the router had cut exactly on a worker boundary inside a pin, and
 the stage now takes such wires off before routing (run record
