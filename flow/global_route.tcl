@@ -44,8 +44,13 @@ set buffers_before [llength [get_cells -quiet hold*]]
 # chain heads' 37 ps covers the input wire that these estimates overstate (route-2: scan_in[1] to
 # act_write_data[23], +4.8 ps here and -20.3 ps extracted), for which a BUFx2 went in front of every
 # port endpoint under 25 ps before (835 buffers in grt-6).
+# Scan links whose launch register has under 50 ps of setup slack through it are repaired to 20 ps,
+# since the swap stage cannot slow that register later. On the layout of final-5 the scan inputs lost
+# up to 12.9 ps from this estimate to extracted wires (P99 2.7 ps, holdstep-3), and one such link,
+# steering.slot_valid[0] to a weight code register, came out at +2.0 ps at FF from +12.2 ps here.
+hold_mark_scan_critical 25 50
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-repair_hold_by_kind {scan_port 37 sram 16 data 9 port 11 scan_input 8}
+repair_hold_by_kind {scan_port 37 scan_critical 20 sram 16 data 9 port 11 scan_input 8}
 set_dont_use $dont_use_cells
 puts "global_route: [expr {[llength [get_cells -quiet hold*]] - $buffers_before}] hold buffers"
 hold_kinds "global_route: after hold repair" 5

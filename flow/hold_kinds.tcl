@@ -9,12 +9,8 @@ proc hold_kinds {label margin_ps} {
       set start [get_property $path startpoint]
       if {[$pin is_top_level_port] || [$start is_top_level_port]} {
         set kind port
-      } elseif {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        set kind sram
-      } elseif {[get_property $pin lib_pin_name] eq "SI"} {
-        set kind scan_input
       } else {
-        set kind data
+        set kind [hold_pin_kind $pin]
       }
       dict incr counts $kind
       if {[get_property $path slack] < 0} { incr negative }
@@ -32,8 +28,39 @@ proc hold_kinds {label margin_ps} {
 # rounds therefore run twice.
 proc hold_pin_kind {pin} {
   if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} { return sram }
-  if {[get_property $pin lib_pin_name] eq "SI"} { return scan_input }
+  if {[get_property $pin lib_pin_name] eq "SI"} {
+    if {[info exists ::hold_scan_critical] && [dict exists $::hold_scan_critical [get_full_name $pin]]} { return scan_critical }
+    return scan_input
+  }
   return data
+}
+
+# Scan inputs whose launch register has little setup slack through its output at SS. The swap stage
+# on extracted wires mends a scan link that misses hold by slowing its launch register, since the
+# link has no other cell, but only where at least 40 ps of setup slack runs through that register.
+# These links therefore get a kind of their own, scan_critical, which global route repairs to the
+# whole step that it loses on extracted wires. The set is empty unless a stage makes it.
+proc hold_mark_scan_critical {hold_limit setup_limit} {
+  set names {}
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_limit \
+      -group_path_count 50000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[$pin is_top_level_port] || [get_property $pin lib_pin_name] ne "SI"} continue
+    lappend names [get_full_name $pin]
+  }
+  # Paths are freed by the next search, so the pins are named first
+  set ::hold_scan_critical [dict create]
+  foreach name $names {
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+    set paths [find_timing_paths -through $driver -path_delay max -corner slow]
+    if {![llength $paths]} continue
+    set setup [get_property [lindex $paths 0] slack]
+    if {$setup < $setup_limit} {
+      dict set ::hold_scan_critical $name $setup
+      puts [format "hold: scan_critical %s, setup %.1f ps through %s" $name $setup [get_full_name $driver]]
+    }
+  }
+  puts "hold: [dict size $::hold_scan_critical] scan inputs under $hold_limit ps at FF with under $setup_limit ps of setup through the launch register"
 }
 
 # Register paths are hidden at the kind's pins, port paths at the input ports. A list of registers
