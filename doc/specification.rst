@@ -503,7 +503,7 @@ rather than the other way round, so its square is set after global placement
 (``flow/eco_room.tcl``). The script finds the registers of the loop's 50 worst
 paths and puts an 8 µm square, as a hard blockage, at the nearest spot that
 covers none of the cells on those paths. The legalizer clears it, and the
-final stage makes it soft. In ``place-18`` the loop's registers sit at
+final stage makes it soft. In ``place-18`` and in ``release-3`` the loop's registers sit at
 (43.8, 180.7) µm, at the west end of their rows, and the square is centered
 at (52.8, 180.7) µm. A 16 µm square, or one laid over the loop's own cells,
 cost the loop 200 ps and 69 ps of slack at placement (runs ``place-15`` and
@@ -621,7 +621,7 @@ Provision in the base
 ~~~~~~~~~~~~~~~~~~~~~
 
 The base keeps at least 60 ps of setup slack on the selector's loop at the
-slow corner (109.0 ps on extracted wires in run ``final-5``), reserves bit 8 of
+slow corner (108.3 ps on extracted wires in run ``release-3``), reserves bit 8 of
 ``CTRL`` and ``STATUS``, and leaves the free sites named in the floorplan
 section. The ECO may add or move at most 300 cells, keeps the clock tree, the
 macros and the base flops, hangs its new flops on existing clock leaves and
@@ -727,4 +727,11 @@ the stall term's AOI21 and OAI21 into a clock-gate enable, and +19.3 ps after
 98 swaps. Hold at FF is +2.9 ps. Every sign-off check of the ECO level passed
 but the record, which was then renewed, and sign-off with ``--release``
 passed after that (``signoff-11``).
+
+In ``release-3``, the clean build of release 1.2, the patch again added 124
+cells and moved none. The router ended its one attempt with no marker, and
+sign-off counts 686 rerouted nets. Setup at SS was -16.38 ps before the swaps,
+on the same kind of path into the clock-gate enable of ``_62979_``, and
++20.4 ps after 73 swaps. Hold at FF is +6.1 ps and the selector loop has
+44.8 ps. Sign-off of the ECO level passed with ``--release``.
 

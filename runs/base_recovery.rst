@@ -96,7 +96,8 @@ That endpoint is a scan link from ``steering.slot_valid[0]``, which also
 starts the worst setup path, so its launch flop can't be slowed, and a scan
 link has no other cell. It stays at +2.0 ps at FF, against the +5 ps aim, and
 the next endpoint has +6.7 ps. The scan inputs were repaired to 8 ps at global
-route, the 90th percentile of their loss, and this one lost 6 ps. Sign-off of
+route, the 90th percentile of their loss. This one stood at +12.2 ps there, so
+it was not repaired, and lost 10.2 ps on extracted wires. Sign-off of
 ``final-5`` failed only on the record (cell area 3.9% and wire length 2.7%
 under release 1.1's, ``signoff-6``), passed after ``--record`` (``signoff-7``)
 and then with ``--release`` (``signoff-8``, 29 checks). The own checks and the
@@ -144,6 +145,34 @@ The register skew of ``clk`` grew by 17 ps at SS, and port skew at sign-off
 from 19.7 to 35.1 ps (limit 45.5 ps). The free registers now follow the
 gated trunk's arrival, and the delay chain that had matched their mean no
 longer stands in front of them. Neither was traced further.
+
+Hold at FF, second attempt
+--------------------------
+
+Run record *Hold steps from stage estimates to extracted wires*, section The
+new base, measured the loss on this layout (``holdstep-3``). Of the scan
+inputs under 25 ps at FF at global route, 19 have a launch register with under
+50 ps of setup slack through it, which the swap stage will not slow. Global
+route now repairs those to 20 ps, as the kind ``scan_critical``
+(``flow/hold_kinds.tcl``). Nothing else changed, and the tree stage's database
+is the same as before (1,228 hold buffers). In the clean build ``release-3``
+global route repaired 11 of them and added 55 hold buffers in all::
+
+    hold: 19 scan inputs under 25 ps at FF with under 50 ps of setup through the launch register
+    hold: pass 1 at 20 ps, visible, fast: endpoints under 20 ps: sram 0 scan_input 0 port 0 data 0 scan_critical 11 (0 below zero)
+    global_route: 55 hold buffers
+
+Detailed routing took 66 minutes to no marker. The swap stage began at -6.25 ps
+of setup at SS (+0.42 ps on ``final-5``; the routed wires differ, since the
+router's result follows every cell) and made 284 swaps, 275 to SLVT::
+
+    eco: before, setup -6.25 ps at SS, hold 8.17 ps at SS and -1.45 ps at FF, 2 pins over 320 ps
+    eco: after, setup 17.09 ps at SS, hold 18.33 ps at SS and 6.16 ps at FF, 0 pins over 320 ps
+
+No endpoint was left without a cell to slow. The worst hold path at FF is now
+a functional one, ``act_address[2]`` to ``fetch.word_index[2]`` (+6.2 ps), and
+the scan link of ``final-5`` is no longer among the ten worst at FF (all above
++8.0 ps).
 
 Results
 -------

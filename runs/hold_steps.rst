@@ -250,10 +250,47 @@ The buffer counts come from a database that is already repaired to 5 ps and
 25 ps, so they are not the flow's count from ``place.odb``. They show that
 about 2,300 scan inputs sit between 5 and 13 ps at FF with the present chains.
 
+The new base (``holdstep-3``)
+-----------------------------
+
+``scripts/hold_steps.tcl`` was run again, outside ``make hold-steps``, on the
+base of ``final-5``: ``global_route.odb`` on global-route estimates against
+``route.odb`` on ``route.spef`` (before the swaps) and ``final.odb`` on
+``final.spef`` (after them). The chains there are restitched by leaf and the
+free tree hangs on the trunk. Losses at FF from global route to extracted
+wires, before the swaps, on endpoints under 30 ps at global route:
+
+=================  =====  ================
+kind               count  P90, P99, max
+=================  =====  ================
+scan input         6,276  1.3, 2.7, 12.9
+functional data      704  1.9, 12.6, 18.4
+SRAM pin             102  5.7, 11.4, 13.3
+input port           475  8.8, 11.4, 12.3
+=================  =====  ================
+
+The scan inputs lose far less than on release 1.1's chains (P99 7.5 ps), but
+a few still lose up to 12.9 ps. After the swaps one endpoint was left under
+5 ps at FF: the scan link from ``steering.slot_valid[0]`` to
+``g_lane[5].row.g_slot[0].g_column[5].code[0]``, at +12.19 ps on the
+global-route estimate and +2.01 ps extracted. Its data path is the launch
+flop alone. The launch clock, on the free tree, comes 22.9 ps earlier on
+extracted wires, and the capture clock, behind a clock gate, 13.6 ps earlier.
+The swap stage could not slow the launch flop, since it starts the worst setup
+path (+20.8 ps through it at global route).
+
+Of the scan inputs under 25 ps at FF on the global-route estimate, 19 have a
+launch register with under 50 ps of setup slack through it at SS. The swap
+stage slows a launch register only where at least 40 ps of setup runs through
+it, so these links get a kind of their own, ``scan_critical``, repaired at
+global route to 20 ps: the largest scan loss above (12.9 ps), the 5 ps aim and
+2 ps to spare. The other margins stay as they are. The result is in run
+record *Base recovery*, section Hold at FF, second attempt.
+
 Not checked
 -----------
 
-- Only the base level of ``release-2`` was measured. The ECO level was not.
+- Only the base levels of ``release-2`` and ``final-5`` were measured. The ECO level was not.
 - The margins have not been run through the flow, so their extracted result
   and their buffer count are not known.
 - ``holdstep-2`` wrote no database and routed nothing after the repair.

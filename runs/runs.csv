@@ -100,3 +100,7 @@ signoff-9,signoff,19.3,0.0,2.9,,0,6980.8,44919,"ECO signoff --release on pause-1
 signoff-10,signoff,19.3,0.0,2.9,,0,6980.8,44919,"ECO signoff --record on pause-13: SIGNOFF PASS, runs/signoff.csv renewed for the ECO level"
 handoff-5,handoff,,,,,,,,"make handoff-doc RUN=handoff-5, then make handoff, on final-5 and pause-13: the integration notes' port figures written again, the ECO's at most 0.7 ps above the base's; hand-off check passes on both levels (r_valid clock-to-output SS/TT/FF 433.7/317.2/250.6 ps base, 435.1/318.4/251.8 ps ECO)"
 signoff-11,signoff,19.3,0.0,2.9,,0,6980.8,44919,"ECO signoff --release on pause-13 after the record, with the two project rows in tb/pending: SIGNOFF PASS (30 checks)"
+holdstep-3,hold,,,,,,,,"scripts/hold_steps.tcl on final-5's base: global-route estimate against route.spef at FF, scan inputs lose P99 2.7 ps and at most 12.9 ps; the +2.0 ps link had +12.2 ps at global route; 19 scan inputs under 25 ps have under 50 ps of setup through their launch register"
+grt-8 (stopped),global_route,21.2,,8.0,0,,,,"working build, global route with scan_critical at 20 ps: 19 scan inputs marked, 11 repaired, 55 hold buffers (44 in grt-7); stopped at the start of detailed routing, since release-3 ran the same stages"
+release-3,signoff,17.1,0.0,6.2,,0,6971.2,44810,"make signoff in a clean clone of 0fb0f9c with an empty build folder and HOME, every stage from synthesis, exit 0 after 210 min: base SIGNOFF PASS with --release (28 checks; lock not applicable, no locked limits beside the clone); 1,228 + 55 hold buffers; detailed routing 66 min to 0 markers; swaps from -6.25 ps (284, 275 SLVT); hold +6.2 ps at FF; own checks and port trace pass (selector loop 108.3 ps, trees 307.5 and 319.2 ps at SS)"
+release-3-eco,signoff,20.4,0.0,6.1,,0,6981.9,44930,"same clone, ECO level: 124 cells added, 0 moved, 4 removed, 71 resized, 686 nets rerouted; 91 nets cut on a pin released, one detailed-routing attempt, 0 markers; setup -16.38 ps at SS before 73 swaps, +20.35 ps after; SIGNOFF PASS with --release (29 checks; lock not applicable); own checks pass (selector loop 44.8 ps)"
