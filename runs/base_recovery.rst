@@ -182,36 +182,47 @@ Results
 
    * - figure
      - ``release-2``
-     - this flow
+     - ``final-5``
+     - ``release-3``
    * - hold buffers, tree stage and global route
      - 4,830 + 835 at the ports
      - 1,228 + 44, all HB cells
+     - 1,228 + 55, all HB cells
    * - FF endpoints under 5 ps before tree-stage repair (scan input, data, port, SRAM)
      - 1,616, 386, 400, 10
+     - 118, 366, 396, 4
      - 118, 366, 396, 4
    * - scan links that change leaf
      - not counted
      - 623 of 8,020
+     - 623 of 8,020
    * - setup WNS at SS, sign-off
      - +5.8 ps
      - +18.0 ps
+     - +17.1 ps
    * - hold WNS at FF, sign-off
      - +2.8 ps
      - +2.0 ps
+     - +6.2 ps
    * - setup WNS at SS before the swaps
      - -6.32 ps
      - +0.42 ps
+     - -6.25 ps
    * - standard-cell power on the workload
      - 18.48 mW
+     - 18.23 mW
      - 18.23 mW
    * - placed cells, sign-off
      - 49,146
      - 44,799
+     - 44,810
    * - selector loop at SS, extracted
      - 89.1 ps
      - 109.0 ps
+     - 108.3 ps
 
 ``make handoff`` built and checked both levels' views of this layout
 (``handoff-5``), after ``make handoff-doc`` had written the port figures of
-the integration notes again. Not run: a clean build of this flow from an empty
-build folder.
+the integration notes again. ``release-3`` is the clean build of the flow with
+the second hold attempt, from an empty build folder, and its views were
+checked in ``handoff-6``.

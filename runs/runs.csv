@@ -104,3 +104,8 @@ holdstep-3,hold,,,,,,,,"scripts/hold_steps.tcl on final-5's base: global-route e
 grt-8 (stopped),global_route,21.2,,8.0,0,,,,"working build, global route with scan_critical at 20 ps: 19 scan inputs marked, 11 repaired, 55 hold buffers (44 in grt-7); stopped at the start of detailed routing, since release-3 ran the same stages"
 release-3,signoff,17.1,0.0,6.2,,0,6971.2,44810,"make signoff in a clean clone of 0fb0f9c with an empty build folder and HOME, every stage from synthesis, exit 0 after 210 min: base SIGNOFF PASS with --release (28 checks; lock not applicable, no locked limits beside the clone); 1,228 + 55 hold buffers; detailed routing 66 min to 0 markers; swaps from -6.25 ps (284, 275 SLVT); hold +6.2 ps at FF; own checks and port trace pass (selector loop 108.3 ps, trees 307.5 and 319.2 ps at SS)"
 release-3-eco,signoff,20.4,0.0,6.1,,0,6981.9,44930,"same clone, ECO level: 124 cells added, 0 moved, 4 removed, 71 resized, 686 nets rerouted; 91 nets cut on a pin released, one detailed-routing attempt, 0 markers; setup -16.38 ps at SS before 73 swaps, +20.35 ps after; SIGNOFF PASS with --release (29 checks; lock not applicable); own checks pass (selector loop 44.8 ps)"
+signoff-12,signoff,17.1,0.0,6.2,,0,6971.2,44810,"signoff --record on release-3's base in the same clone at 0fb0f9c, with the locked limits beside it: SIGNOFF PASS (28 checks, lock included), runs/signoff.csv renewed for the base"
+signoff-13,signoff,20.4,0.0,6.1,,0,6981.9,44930,"signoff --record on release-3's ECO level in the same clone at 6d13ea0: SIGNOFF PASS (29 checks, lock included), runs/signoff.csv renewed for the ECO level"
+handoff-6,handoff,,,,,,,,"make handoff-doc RUN=release-3 in the clone at 0fb0f9c, then make handoff at 6d13ea0, whose integration notes carry those figures: hand-off check passes on both levels (r_valid clock-to-output SS/TT/FF 433.5/317.1/250.6 ps base, 433.8/317.4/250.8 ps ECO; ECO figures within 0.6 ps of the base's)"
+signoff-14,signoff,17.1,0.0,6.2,,0,6971.2,44810,"signoff --release on release-3's base in the same clone at 6d13ea0 with the renewed record and the locked limits beside it: SIGNOFF PASS (29 checks, lock included)"
+signoff-15,signoff,20.4,0.0,6.1,,0,6981.9,44930,"signoff --release on release-3's ECO level, same clone and commit: SIGNOFF PASS (30 checks, lock included)"

@@ -1,32 +1,32 @@
 name,figure,value
 gemv_engine,bench_dense_tile_cycles,288
 gemv_engine,bench_sparse_tile_cycles,172
-gemv_engine,cell_area_um2,6970.11
+gemv_engine,cell_area_um2,6971.24
 gemv_engine,core_area_um2,43401
 gemv_engine,die_area_um2,44324.2
 gemv_engine,excepted_endpoints,56
 gemv_engine,exceptions,6
-gemv_engine,hold_slack_ns,0.002019
+gemv_engine,hold_slack_ns,0.006155
 gemv_engine,max_delays_ns,5.909
 gemv_engine,period_ns,0.909
-gemv_engine,power_mw,111.837
-gemv_engine,setup_slack_ns,0.017957
+gemv_engine,power_mw,111.839
+gemv_engine,setup_slack_ns,0.017093
 gemv_engine,synth_cells,37098
 gemv_engine,timed_endpoints,37820
-gemv_engine,wire_length_um,749816
+gemv_engine,wire_length_um,749768
 gemv_engine_eco,bench_dense_tile_cycles,288
 gemv_engine_eco,bench_sparse_tile_cycles,172
-gemv_engine_eco,cell_area_um2,6980.82
+gemv_engine_eco,cell_area_um2,6981.94
 gemv_engine_eco,core_area_um2,43401
 gemv_engine_eco,die_area_um2,44324.2
 gemv_engine_eco,eco_cells,124
 gemv_engine_eco,excepted_endpoints,56
 gemv_engine_eco,exceptions,6
-gemv_engine_eco,hold_slack_ns,0.002892
+gemv_engine_eco,hold_slack_ns,0.006109
 gemv_engine_eco,max_delays_ns,5.909
 gemv_engine_eco,period_ns,0.909
 gemv_engine_eco,power_mw,111.863
-gemv_engine_eco,setup_slack_ns,0.019341
+gemv_engine_eco,setup_slack_ns,0.020354
 gemv_engine_eco,synth_cells,37071
 gemv_engine_eco,timed_endpoints,37832
-gemv_engine_eco,wire_length_um,751020
+gemv_engine_eco,wire_length_um,750970

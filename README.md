@@ -15,60 +15,70 @@ next stepping's debug firmware. It is made by a script on the routed base
 database and keeps its pins, outline, macros and clock tree (specification,
 section Pause ECO; interface, section Pause).
 
-<img src="runs/gemv_engine_routed.png" alt="routed gemv_engine, run final-5" width="240">
+<img src="runs/gemv_engine_routed.png" alt="routed gemv_engine, run release-3" width="240">
 
-Release 1.1 is commit b91e437, and both levels are signed off there. `make
-signoff` in a clean clone of it (`release-2`) built both levels to GDS, and
-`signoff run --release` gives SIGNOFF PASS for the base, `gemv_engine` (28
-checks), and for the ECO revision, `gemv_engine_eco` (29 checks). The
-project's own checks pass on both. Release 1.0 (commit 2e7b361, run
-`release-1`) signed off the base alone.
+Release 1.2 is commit 0fb0f9c for the layout and commit 6d13ea0 for the
+hand-off. The second changes no source, constraint or flow script, only
+documents, run records and the list of open items, among them the integration
+notes' port figures written from the views of this layout. `make signoff` in a
+clean clone of 0fb0f9c, with an empty build folder and an empty HOME
+(`release-3`), built both levels from synthesis to GDS and ended with exit 0
+after 210 minutes. `signoff run --release` gave SIGNOFF PASS for the base,
+`gemv_engine` (28 checks), and for the ECO revision, `gemv_engine_eco` (29
+checks), and the project's own checks and the port trace passed on both. The
+lock check was not applicable there, since the clone had no locked limits
+beside it. With the limits beside the same clone, `signoff run --record`
+renewed `runs/signoff.csv` for both levels (`signoff-12` at 0fb0f9c,
+`signoff-13` at 6d13ea0; the renewed file is committed after 6d13ea0), and at
+6d13ea0, with that record, `signoff run --release` gave SIGNOFF
+PASS with the lock check (`signoff-14`, 29 checks, and `signoff-15`,
+30 checks). `make handoff` built and checked both levels' views in that clone at
+6d13ea0 (`handoff-6`). Release 1.1 is commit b91e437 (run `release-2`) and
+release 1.0 commit 2e7b361 (run `release-1`, the base alone).
 
-Main now carries the flow of release 1.2, a recovery pass on the same RTL,
-outline, pins and limits: scan chains restitched by clock leaf after the
-trees, the free clock tree hung on the gated trunk, hold margins by endpoint
-kind, the selector loop's ECO square set beside the loop, a sturdier ECO
-stage, and hand-off notes that give the derate and uncertainty that the
-timing views leave out. Its figures below come from the working build of that
-flow (runs `place-18` to `signoff-7`, and `pause-13` for the ECO). Release 1.2
-itself, `make signoff` and `make handoff` in a clean clone from synthesis, has
-not been run yet.
+Release 1.2 is a recovery pass on the RTL, outline, pins and limits of
+release 1.1: scan chains restitched by clock leaf after the trees, the free
+clock tree hung on the gated trunk, hold margins by endpoint kind, the
+selector loop's ECO square set beside the loop, a sturdier ECO stage, and
+hand-off notes that give the derate and uncertainty that the timing views
+leave out.
 
 ## Targets and results
 
-The specification's targets, from the working build of the release 1.2 flow,
-with release 1.1's figures (`release-2`) beside them:
+The specification's targets in release 1.2 (`release-3`), with release 1.1's
+figures (`release-2`) beside them:
 
-| target | specification | base, release 1.2 flow | ECO, release 1.2 flow | release 1.1, base and ECO | run |
+| target | specification | base, release 1.2 | ECO, release 1.2 | release 1.1, base and ECO | run |
 |---|---|---|---|---|---|
-| core clock, setup at SS | 1.1 GHz (0.909 ns) | WNS +18.0 ps | WNS +19.3 ps | +5.8 ps, +6.2 ps | `signoff-6`, `signoff-9` |
-| hold at SS and FF | no violation | +6.6 ps SS, +2.0 ps FF | +7.5 ps SS, +2.9 ps FF | +2.8 ps FF, +2.7 ps FF | `signoff-6`, `signoff-9` |
-| selector loop at SS, extracted | base at least 60 ps, ECO meets setup | 109.0 ps | 62.4 ps (limit: meets setup) | 89.1 ps, 80.1 ps | `signoff-8`, `pause-13`, `make selector-loop` |
+| core clock, setup at SS | 1.1 GHz (0.909 ns) | WNS +17.1 ps | WNS +20.4 ps | +5.8 ps, +6.2 ps | `release-3` |
+| hold at SS and FF | no violation | +18.3 ps SS, +6.2 ps FF | +18.2 ps SS, +6.1 ps FF | +2.8 ps FF, +2.7 ps FF | `release-3` |
+| selector loop at SS, extracted | base at least 60 ps, ECO meets setup | 108.3 ps | 44.8 ps (limit: meets setup) | 89.1 ps, 80.1 ps | `release-3`, `make selector-loop` |
 | dense tile, one vector | at most 300 cycles | 288 cycles | 288 cycles, PAUSE clear | the same | bench `+test=workload` |
 | tile with half its groups zero | at most 184 cycles | 172 cycles | 172 cycles, PAUSE clear | the same | bench `+test=workload` |
 | selection to accumulator update | at most 8 cycles | 6 cycles | 6 cycles | the same | `make latency` |
-| cells | about 48,000 | 37,098 synthesized, 44,799 placed | 37,071 synthesized, 44,919 placed | 49,146 and 49,212 placed | `signoff-6`, `signoff-9` |
-| ECO cells added or moved | at most 300 | | 124 added, 0 moved (4 removed, 96 resized, 697 nets rerouted) | 71 added, 0 moved | `signoff-9`, `frozen` |
-| utilization | 56% at the floorplan | 57.9% routed | 58.0% routed | 58.6% | `signoff-6` |
+| cells | about 48,000 | 37,098 synthesized, 44,810 placed | 37,071 synthesized, 44,930 placed | 49,146 and 49,212 placed | `release-3` |
+| ECO cells added or moved | at most 300 | | 124 added, 0 moved (4 removed, 71 resized, 686 nets rerouted) | 71 added, 0 moved | `release-3`, `frozen` |
+| utilization | 56% at the floorplan | 57.9% routed | 58.0% routed | 58.6% | `release-3` |
 | outline | about 2:3, portrait | die 172.26 × 257.31 µm | the same (frozen) | the same | |
-| SLVT share | at most 25% of cells | 0.7% | 0.9% | 0.2%, 0.8% | `final-5`, `pause-13` |
-| tree insertion, clk against axi_clk | within 30 ps at SS | 307.5 and 319.3 ps, 11.8 ps apart | 308.3 and 319.5 ps, 11.2 ps apart | 321.7 and 336.4 ps | `make clock-trees` |
-| port skew | 5% of the period (45.5 ps) | 35.1 ps | 34.7 ps | 19.7 ps, 19.8 ps | `signoff-6`, `signoff-9` |
-| clock-pin slew | at most 60 ps at TT | 38.5 ps | 38.5 ps | 31.5 ps | `signoff-6`, `signoff-9` |
-| static IR drop | at most 3% per rail | 2.29% | 2.29% | 2.61%, 2.62% | `signoff-6`, `signoff-9` |
-| power on the workload (estimate) | | 111.84 mW, 93.61 mW of it the macros' | 111.86 mW, 93.61 mW of it the macros' | 112.09 mW, 112.12 mW | `signoff-6`, `signoff-9` |
-| routing markers, DRC, LVS | none | none | none | none | `signoff-6`, `signoff-9` |
+| SLVT share | at most 25% of cells | 0.7% | 0.9% | 0.2%, 0.8% | `release-3`, `make vt-share` |
+| tree insertion, clk against axi_clk | within 30 ps at SS | 307.5 and 319.2 ps, 11.7 ps apart | 307.7 and 319.5 ps, 11.9 ps apart | 321.7 and 336.4 ps | `release-3`, `make clock-trees` |
+| port skew | 5% of the period (45.5 ps) | 34.9 ps | 35.0 ps | 19.7 ps, 19.8 ps | `release-3` |
+| clock-pin slew | at most 60 ps at TT | 38.5 ps | 38.5 ps | 31.5 ps | `release-3` |
+| static IR drop | at most 3% per rail | 2.30% | 2.30% | 2.61%, 2.62% | `release-3` |
+| power on the workload (estimate) | | 111.84 mW, 93.61 mW of it the macros' | 111.86 mW, 93.61 mW of it the macros' | 112.09 mW, 112.12 mW | `release-3` |
+| routing markers, DRC, LVS | none | none | none | none | `release-3` |
 
 The recovery pass set targets of its own:
 
-| figure | release 1.1 (`release-2`) | target | release 1.2 flow | run |
+| figure | release 1.1 (`release-2`) | target | release 1.2 | run |
 |---|---|---|---|---|
-| hold buffers, all stages | 5,665 | at most 2,000 | 1,272 | `cts-22`, `grt-7` |
-| setup WNS at SS, extracted, base | +5.8 ps | at least +15 ps | +18.0 ps | `signoff-6` |
-| hold WNS at FF, extracted, base | +2.8 ps | at least +5 ps | +2.0 ps, missed on one scan link | `signoff-6` |
-| standard-cell power on the workload | 18.48 mW | lower | 18.23 mW | `signoff-6` |
-| ECO detailed routing | three attempts | one attempt, no marker | one attempt, no marker | `pause-13` |
-| ECO setup WNS at SS before its repair | -91.8 ps | -10 ps or better | -22.85 ps, missed (open item) | `pause-13` |
+| hold buffers, all stages | 5,665 | at most 2,000 | 1,283 (1,228 at the trees, 55 at global route) | `release-3` |
+| setup WNS at SS, extracted, base | +5.8 ps | at least +15 ps | +17.1 ps | `release-3` |
+| hold WNS at FF, extracted, base | +2.8 ps | at least +5 ps | +6.2 ps | `release-3` |
+| standard-cell power on the workload | 18.48 mW | lower | 18.23 mW base, 18.25 mW ECO | `release-3` |
+| ECO detailed routing | three attempts | one attempt, no marker | one attempt, no marker | `release-3` |
+| ECO setup WNS at SS before its repair | -91.8 ps | -10 ps or better | -16.38 ps, missed (open item) | `release-3` |
+| base setup WNS at SS before its repair | -6.32 ps | | -6.25 ps | `release-3` |
 
 Runs are named by stage and number in `runs/runs.csv`. The macro figures rest
 on the SRAMs' typical-only models, so the power and IR figures are estimates.
@@ -163,52 +173,48 @@ Release 1.1 was closed in runs `route-4`, `eco-7` and `final-4` (run records
 `runs/closure_route4.rst` and `runs/eco.rst`), signed off in `signoff-4`, and
 rebuilt from clean clones in `signoff-5`, `release-1` and `release-2`.
 
-The release 1.2 flow was run once in the working build (run record
-`runs/base_recovery.rst`). The scan chains are stitched again by clock leaf
-once the trees are built, so 623 of the 8,020 links change leaf, against 5,783
-when stitched by location. The free registers' tree hangs on the gated trunk
-182 ps after the port at SS, in place of about 155 ps of its own delay
-buffers. Hold is repaired with a margin for each kind of endpoint, taken from
-the measured loss between each stage's estimate and extracted wires (run
-record `runs/hold_steps.rst`), and may use the HB delay cells. Hold buffers
-fell from 5,665 to 1,272 (`cts-22`, `grt-7`), setup at SS rose to +18.0 ps,
-and the standard-cell power on the workload fell from 18.48 to 18.23 mW. The
-base's sign-off passed with `--release` (`signoff-8`, 29 checks, after
-`signoff-7` renewed the record), and so did the project's own checks and the
-port trace.
+Release 1.2 was worked out in the working build (run record
+`runs/base_recovery.rst`) and built from a clean clone in `release-3`. The
+scan chains are stitched again by clock leaf once the trees are built, so 623
+of the 8,020 links change leaf, against 5,783 when stitched by location. The
+free registers' tree hangs on the gated trunk 182 ps after the port at SS, in
+place of about 155 ps of its own delay buffers. Hold is repaired with a margin
+for each kind of endpoint, taken from the measured loss between each stage's
+estimate and extracted wires (run record `runs/hold_steps.rst`), and may use
+the HB delay cells. Scan links whose launch register has under 50 ps of setup
+slack through it are repaired to 20 ps at global route, since the swaps after
+routing cannot slow that register; in the first build of the flow (`final-5`)
+one such link had missed the hold target at +2.0 ps. Hold buffers fell from
+5,665 to 1,283, setup at SS rose to +17.1 ps and hold at FF to +6.2 ps, and
+the standard-cell power on the workload fell from 18.48 to 18.23 mW.
 
 The selector loop's ECO square is set after global placement, at the nearest
 spot beside the loop's registers that covers none of the cells on its worst
-paths, 10 µm from them (`place-18`, specification, section Floorplan). The ECO
-aimed 121 of its 124 cells at the two squares. Its detailed routing ended in one
-attempt with no marker (`pause-13`). The stops of release 1.1 came from base
-wires that the router had cut exactly on a worker boundary inside a pin, and
-the stage now takes such wires off before routing (run record
-`runs/eco_start.rst`). The retry on DRT-1231 stays as a fallback. ECO
-sign-off passed on every check but the record (`signoff-9`), which was then
-renewed (`signoff-10`), and then with `--release` (`signoff-11`, 30 checks),
-and the ECO's own checks pass (selector loop 62.4 ps,
-from `pause_seen`). `make handoff` built and checked both levels' views
-(`handoff-5`; `r_valid` clock-to-output at SS, TT and FF: 433.7, 317.2 and
-250.6 ps for the base, 435.1, 318.4 and 251.8 ps for the ECO revision).
+paths, 9 µm from them (specification, section Floorplan). The ECO aims 121 of
+its 124 cells at the two squares. Its detailed routing ends in one attempt
+with no marker (`pause-13`, `release-3`). The stops of release 1.1 came from
+base wires that the router had cut exactly on a worker boundary inside a pin,
+and the stage now takes such wires off before routing (run record
+`runs/eco_start.rst`). The retry on DRT-1231 stays as a fallback. `make
+handoff` built and checked both levels' views (`handoff-6`; `r_valid`
+clock-to-output at SS, TT and FF: 433.5, 317.1 and 250.6 ps for the base,
+433.8, 317.4 and 250.8 ps for the ECO revision).
 
-Open items, listed in `tb/pending`:
-- Hold at FF is +2.0 ps in the base, against the recovery target of +5 ps.
-  One scan link misses it, from the flop that starts the worst setup path,
-  where the threshold swaps find no cell to slow. The next endpoint has
-  +6.7 ps. This is the first attempt.
-- The ECO's setup before its swaps is -22.85 ps at SS, against -10 ps. The
-  stall term's two gates behind `entry_valid[1]` add about 60 ps ahead of
-  base paths into clock-gate enables, which the base's 60 ps provision on the
-  selector loop does not cover. Three attempts (`ecoa-2`, `ecoa-3`,
-  `pause-13`) missed it. The swaps then need 98 cells, against 320 in
-  release 1.1.
+Open item, listed in `tb/pending`:
+- The ECO's setup before its swaps is -16.38 ps at SS in `release-3`,
+  against -10 ps. The stall term's two gates behind `entry_valid[1]` add
+  60 ps ahead of a base path into the clock-gate enable of `_62979_`, which
+  the base's 60 ps provision on the selector loop does not cover. Three
+  attempts (`ecoa-2`, `ecoa-3`, `pause-13`) missed it. The swaps then need 73
+  cells, against 320 in release 1.1.
 
-Other weaknesses: port skew rose from 19.7 to 35.1 ps (limit 45.5 ps),
-because the free registers now follow the gated trunk's arrival. The hand-off
-views are written without derates, and the figures the chip must add stand in
-the integration notes, written again from this layout (`handoff-5`). The
-pin, supply, clock and scan tables of the integration notes are still
-release 1.1's (`final-4`). The SRAMs' figures in the views are typical at every
-corner. Release 1.2 itself, a clean `make signoff` and `make handoff` from
-synthesis, has not been run.
+Other weaknesses: port skew rose from 19.7 to 34.9 ps (limit 45.5 ps),
+because the free registers now follow the gated trunk's arrival. The swap
+stage's start in the base moves with the detailed router's result: -6.25 ps
+in `release-3` against +0.42 ps in `final-5`, from a netlist that differs by
+11 hold buffers. The hand-off views are written without derates, and the
+figures the chip must add stand in the integration notes, written from this
+layout (`release-3`). The SRAMs' figures in the views are typical at every
+corner. Mutants 3 and 105 survive in both levels' mutation runs (96.7% and
+95.0% caught, limits 85% and 70%); by the reasoning in *Barwon-GEMV
+verification*, section Survivors, neither is visible at a port, and no proof was run.
