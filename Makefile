@@ -204,6 +204,9 @@ ci-early: $(BUILD)/place.odb
 # Port trace of the RTL against the reference model
 include tests/trace/trace.mk
 
+# Proofs of the bench's surviving mutants
+include tests/mutants/mutants.mk
+
 # The project's own checks
 include scripts/checks.mk
 
