@@ -1,5 +1,5 @@
 #!/bin/bash
-# Miter of one mutant against the RTL: prove_mutant.sh NUMBER FOLDER SECONDS
+# Miter of one mutant against the RTL: prove_mutant.sh NUMBER FOLDER SECONDS [SOURCES, default .]
 # Exit 0 proved, 1 failed with a counterexample, 2 undecided or not run.
 set -o pipefail
 number=$1
@@ -7,7 +7,6 @@ folder=$2
 seconds=$3
 
 here=$(cd "$(dirname "$0")" && pwd)
-root=$(pwd)
 patch_file=$here/mutant_$number.patch
 result=$folder/result.txt
 
@@ -18,6 +17,7 @@ undecided() {
 
 rm -rf "$folder"
 mkdir -p "$folder/src"
+root=$(cd "${4:-.}" 2> /dev/null && pwd) || undecided "no source folder ${4:-.}"
 [ -f "$patch_file" ] || undecided "no patch $patch_file"
 
 # Mutated copy
@@ -25,10 +25,10 @@ target=$(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' "$patch_file")
 [ "$(echo "$target" | wc -w)" -eq 1 ] || undecided "the patch must change exactly one file"
 module=$(basename "$target" .sv)
 mkdir -p "$folder/src/$(dirname "$target")"
-cp "$target" "$folder/src/$target" || undecided "no file $target"
+cp "$root/$target" "$folder/src/$target" || undecided "no file $root/$target"
 patch -d "$folder/src" -p1 --fuzz=0 --no-backup-if-mismatch -s < "$patch_file" > "$folder/patch.log" 2>&1 \
   || undecided "the patch does not apply to $target, see $folder/patch.log"
-cmp -s "$target" "$folder/src/$target" && undecided "the patch leaves $target as it is"
+cmp -s "$root/$target" "$folder/src/$target" && undecided "the patch leaves $target as it is"
 
 grep -q "^module $module\b" "$folder/src/$target" || undecided "no module $module in $target"
 sed "s/^module $module\b/module ${module}_mutant/" "$folder/src/$target" > "$folder/${module}_mutant.sv"
