@@ -234,7 +234,7 @@ the RTL and run on all twelve runs, before and after the new checks.
        ``register 004 reads 000000f6, expected 00000000``.
    * - 3
      - ``weight_loader``, line 95: ``!weight_write`` stuck at 1 in ``idle``
-     - not visible at any port
+     - proved equivalent at the ports of ``weight_loader`` (``mutproof-1``)
      - ``beat`` and ``weight_write`` are registered at the same edge from
        ``w_valid && w_ready``, ``weight_write`` with the further term
        ``!drop_next``, and the same reset clears both. So ``weight_write`` is
@@ -244,7 +244,7 @@ the RTL and run on all twelve runs, before and after the new checks.
    * - 105
      - ``crossbar``, line 37: ``group_valid[1]`` stuck at 1 as the load enable
        of ``slot_group[1]``
-     - not visible at any port
+     - proved equivalent at the ports of ``crossbar`` (``mutproof-1``)
      - The register's only reader is ``slot_activation[1]``, which is
        ``slot_group[1]`` masked by ``slot_valid[1]``. ``slot_valid[1]`` is
        ``group_valid[1]`` one cycle late and resets to 0, so whenever the mask
@@ -254,6 +254,72 @@ the RTL and run on all twelve runs, before and after the new checks.
 
 After the new checks the sign-off run drew the same mutants, and only 3 and
 105 survive.
+
+The reasoning for 3 and 105 was then checked by formal miters, which
+``make mutant-proofs`` builds and proves. Each mutant is kept as a patch in
+``tests/mutants``. The patch is applied to a copy of the module's file under
+``build/mutant_proofs``, and the module in the copy is renamed and placed beside the
+unchanged module in a miter (``weight_loader_miter``, ``crossbar_miter``) that
+compares every output port of the module. SymbiYosys proves the miter with
+``abc pdr``, which is unbounded, so a pass holds for every input sequence of
+any length.
+
+The proofs are taken at the ports of the module that holds the mutant, with
+every input of that module free in every cycle. That is stronger than a proof
+at the block's ports, because the block drives those inputs in only some of
+the ways that a free input allows and the module meets the rest of the block
+only at its ports. No reset is assumed, so the proofs also cover every state
+that a reset leads to. Both copies power up in the same state, which is
+otherwise free, and the miter lists each register of the module to tie the
+two copies together in the first cycle. A register that was missed could only
+make the proof fail, and since the assumptions bind the first cycle alone,
+they rule out no input sequence. In ``weight_loader`` the ports are compared
+from the first clock edge on, because a free power-up state can hold
+``weight_write`` high with ``beat`` low. No clock edge can produce that state,
+with or without a reset, so it lasts only until the first edge.
+
+The patches restate each mutant in the source. For 105 the sign-off command's
+mutated netlist was read to confirm that the mutant changes only the select of
+the ``slot_group[1]`` load, while ``slot_weight[1]`` keeps ``group_valid[1]``,
+so the patch moves only the load of ``slot_group`` under the stuck condition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 14 16 40
+
+   * - mutant
+     - miter
+     - result
+     - engine time
+     - ports compared
+   * - 3
+     - ``weight_loader_miter``
+     - proved
+     - 0.8 s
+     - all 9 outputs, from the first clock edge on
+   * - 105
+     - ``crossbar_miter``
+     - proved
+     - 3.0 s
+     - all 4 outputs, in every cycle
+
+To show that the miters can fail, ``make test-mutant-proofs`` runs the same
+machinery on two mutants that the bench kills (``+test=mixed +seed=3`` catches
+both) and passes only when each proof ends in a counterexample. A time-out, an
+undecided proof or a tool error fails both targets. In ``mutproof-2`` mutant 22
+(``weight_loader``, line 85: ``w_valid`` stuck at 0 in the write request)
+fails on ``weight_write`` at step 1, and mutant 4 (``crossbar``, line 38: bit
+194 of the west word of slot 0 stuck at 0) fails on ``slot_weight`` at step 1.
+In ``mutproof-1`` and ``mutproof-2``, ``make mutant-proofs`` took 6.5 s and
+``make test-mutant-proofs`` 4.6 s of wall time. Earlier runs of the same
+targets on the shared machine took up to 10.1 s and 5.7 s.
+
+The pause ECO's patches leave ``weight_loader``, ``frame_tracker`` and
+``crossbar`` as they are, so the proofs hold for the ECO level as well.
+``make mutant-proofs MUTANT_SRC=build/gemv_engine_eco/src`` runs them on that
+level's patched copy, and both were proved there too (``mutproof-3``, 6.3 s).
+A level whose patches change one of these files needs that run before the
+proof can be claimed for it.
 
 Known weaknesses and unchecked cases
 ------------------------------------

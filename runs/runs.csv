@@ -109,3 +109,6 @@ signoff-13,signoff,20.4,0.0,6.1,,0,6981.9,44930,"signoff --record on release-3's
 handoff-6,handoff,,,,,,,,"make handoff-doc RUN=release-3 in the clone at 0fb0f9c, then make handoff at 6d13ea0, whose integration notes carry those figures: hand-off check passes on both levels (r_valid clock-to-output SS/TT/FF 433.5/317.1/250.6 ps base, 433.8/317.4/250.8 ps ECO; ECO figures within 0.6 ps of the base's)"
 signoff-14,signoff,17.1,0.0,6.2,,0,6971.2,44810,"signoff --release on release-3's base in the same clone at 6d13ea0 with the renewed record and the locked limits beside it: SIGNOFF PASS (29 checks, lock included)"
 signoff-15,signoff,20.4,0.0,6.1,,0,6981.9,44930,"signoff --release on release-3's ECO level, same clone and commit: SIGNOFF PASS (30 checks, lock included)"
+mutproof-1,formal,,,,,,,,"make mutant-proofs at b5e928b from an empty build/mutant_proofs: mutants 3 and 105 proved equivalent to the RTL at the ports of weight_loader and crossbar, inputs free, no reset assumed, same free power-up state in both copies (sby abc pdr 0.8 s and 3.0 s); 6.5 s wall"
+mutproof-2,formal,,,,,,,,"make test-mutant-proofs at b5e928b: caught mutants 22 (weight_loader) and 4 (crossbar) end in counterexamples at step 1 on weight_write and slot_weight, as they must; 4.6 s wall"
+mutproof-3,formal,,,,,,,,"make mutant-proofs MUTANT_SRC=build/gemv_engine_eco/src at b5e928b, on the pause ECO's patched copy: mutants 3 and 105 proved (abc pdr 0.5 s and 3.1 s); 6.3 s wall"

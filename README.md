@@ -216,5 +216,6 @@ in `release-3` against +0.42 ps in `final-5`, from a netlist that differs by
 figures the chip must add stand in the integration notes, written from this
 layout (`release-3`). The SRAMs' figures in the views are typical at every
 corner. Mutants 3 and 105 survive in both levels' mutation runs (96.7% and
-95.0% caught, limits 85% and 70%); by the reasoning in *Barwon-GEMV
-verification*, section Survivors, neither is visible at a port, and no proof was run.
+95.0% caught, limits 85% and 70%); both were proved equivalent to the
+RTL at the ports of their modules by formal miters (`mutproof-1`, `make mutant-proofs`;
+*Barwon-GEMV verification*, section Survivors).
