@@ -16,6 +16,7 @@
     "rtl/weight_loader.sv",
     "rtl/act_loader.sv",
     "rtl/act_store.sv",
+    "rtl/revision_id.sv",
     "rtl/axi_regfile.sv",
     "rtl/job_control.sv",
     "rtl/scaler.sv",

@@ -233,8 +233,8 @@ Registers
    * - 0x00C
      - ``INFO``
      - R
-     - ``LANES``
-     - [4:0] number of lanes
+     - see below
+     - [4:0] number of lanes, [15:8] ``REVISION``
    * - 0x040 + 4v
      - ``VEC_SCALE`` v (0 to 3)
      - R/W
@@ -303,6 +303,14 @@ returns zero. For example, writing 0x00000100 with ``s_axi_wstrb`` 0x2 to a
    * - 11
      - ``START_ERROR``
      - sticky: a start was refused; write 1 to clear
+   * - 12
+     - ``RESULT_HELD``
+     - metal fix and stepping: sticky, a result beat was held (see Result
+       held); write 1 to clear. Base revision: reserved, reads 0
+
+``REVISION`` reads 0x00 in the base revision, 0x01 in the metal fix
+(``gemv_engine_metal``) and 0x10 in the stepping (``gemv_engine_eco``), so
+``INFO`` reads 0x00000010, 0x00000110 and 0x00001010 with 16 lanes.
 
 The status flags are held in the core, so an AXI reset keeps them and a core
 reset clears them all. ``HALTED`` in the ECO revision is the exception, since
@@ -406,12 +414,30 @@ Requests that meet
      - ignored in the base revision. The ECO revision's cases are under
        Pause
 
+Result held (metal fix)
+-----------------------
+
+The metal fix of the base adds ``STATUS.RESULT_HELD``, so that debug firmware
+can tell a slow reduction network from a slow engine. The stepping keeps it.
+Everything above holds for all three revisions, and the metal fix differs from
+the base at the ports only in ``STATUS`` bit 12 and ``INFO[15:8]``.
+
+``RESULT_HELD`` is set by every ``clk`` edge at which ``r_valid`` is high and
+``r_ready`` is low, and reads 1 from the cycle after that edge. It follows the
+error bits' rules in every other respect. Writing ``STATUS`` with
+``s_axi_wdata[12]`` and ``s_axi_wstrb[1]`` set clears it at the first ``clk``
+edge after the write takes effect, and a beat held near that edge follows the
+case of a flag set near a clear under Requests that meet. A core reset clears
+it, and an AXI reset keeps it. A read of ``STATUS`` returns the value of the
+``clk`` cycle that ends at the ``axi_clk`` edge at which the register is read.
+
 Pause (ECO revision)
 --------------------
 
-The ECO revision adds ``CTRL.PAUSE`` and ``STATUS.HALTED`` for debug firmware.
-Everything above holds for both revisions. With ``PAUSE`` at 0 the ECO revision
-is cycle-exact with the base at every port.
+The ECO revision, the stepping, starts from the metal fix and adds
+``CTRL.PAUSE`` and ``STATUS.HALTED`` for debug firmware. Everything above
+holds for it too. With ``PAUSE`` at 0 the ECO revision
+is cycle-exact with the metal fix at every port, ``INFO[15:8]`` aside.
 
 ``PAUSE`` is written from ``s_axi_wdata[8]`` by a ``CTRL`` write whose
 ``s_axi_wstrb[1]`` is set and that is not refused. It reads back in ``CTRL``

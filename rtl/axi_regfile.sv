@@ -80,6 +80,14 @@ module axi_regfile #(
 
   assign read_word = s_axi_araddr[11:2];
 
+  // Revision ID, gated by the INFO read
+  logic [7:0] revision;
+
+  revision_id revision_id (
+    .read_info (read_word == Info),
+    .revision  (revision)
+  );
+
   always_comb begin
     read_value = '0;
     read_error = 1'b0;
@@ -90,7 +98,7 @@ module axi_regfile #(
     else if (read_word == Cols)
       read_value = cols_value;
     else if (read_word == Info)
-      read_value = 32'(LANES);
+      read_value = {16'b0, revision, 8'(LANES)};
     else if (read_word[9:2] == VectorScaleBase[9:2])
       read_value = {16'b0, vector_scale[read_word[1:0]]};
     else if (read_word[9:4] == RowScaleBase[9:4] && 32'(read_word[3:0]) < LANES)
