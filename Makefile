@@ -59,7 +59,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.digest $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 
 # Global placement and scan chains
-$(BUILD)/global_place.digest: $(BUILD)/floorplan.digest flow/global_place.tcl flow/eco_room.tcl flow/scan_stitch.tcl flow/scan_chains.tcl FORCE
+$(BUILD)/global_place.digest: $(BUILD)/floorplan.digest flow/global_place.tcl flow/eco_room.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/scan_chains.tcl FORCE
 	$(call digest)
 
 $(BUILD)/global_place.odb: $(BUILD)/global_place.digest $(BUILD)/floorplan.odb
@@ -212,6 +212,9 @@ include scripts/checks.mk
 
 # The pause ECO
 include eco/eco.mk
+
+# The metal fix
+include metal/metal.mk
 
 # Hand-off views of each level, once both are final
 handoff: final eco-final

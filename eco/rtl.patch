@@ -1,15 +1,15 @@
 diff -ruN a/rtl/axi_regfile.sv b/rtl/axi_regfile.sv
 --- a/rtl/axi_regfile.sv
 +++ b/rtl/axi_regfile.sv
-@@ -37,6 +37,7 @@
-   output logic [2:0]            clear_errors,
+@@ -38,6 +38,7 @@
+   output logic                  clear_held,
    output logic [1:0]            vector,
    output logic [1:0]            batch,
 +  output logic                  pause,
    output logic [6:0]            cols,
    output logic [LANES*16-1:0]   row_scales,
    output logic [63:0]           vector_scales
-@@ -70,7 +71,7 @@
+@@ -71,7 +72,7 @@
    logic [31:0] ctrl_value;
    logic [31:0] cols_value;
  
@@ -18,7 +18,7 @@ diff -ruN a/rtl/axi_regfile.sv b/rtl/axi_regfile.sv
    assign cols_value = {25'b0, cols};
  
    // Read decode
-@@ -189,6 +190,7 @@
+@@ -198,6 +199,7 @@
        start_pending <= 1'b0;
        vector <= 2'd0;
        batch <= 2'd0;
@@ -26,7 +26,7 @@ diff -ruN a/rtl/axi_regfile.sv b/rtl/axi_regfile.sv
        cols <= 7'd64;
      end else begin
        if (start_ack)
-@@ -197,6 +199,8 @@
+@@ -206,6 +208,8 @@
        if (write_take && write_ctrl && !start_refusal) begin
          vector <= ctrl_fields[1:0];
          batch <= ctrl_fields[3:2];
@@ -61,8 +61,8 @@ diff -ruN a/rtl/gemv_datapath.sv b/rtl/gemv_datapath.sv
 diff -ruN a/rtl/gemv_engine.sv b/rtl/gemv_engine.sv
 --- a/rtl/gemv_engine.sv
 +++ b/rtl/gemv_engine.sv
-@@ -92,6 +92,8 @@
-   logic [2:0]           clear_errors;
+@@ -93,6 +93,8 @@
+   logic                 clear_held;
    logic [1:0]           vector;
    logic [1:0]           batch;
 +  logic                 pause;
@@ -70,15 +70,15 @@ diff -ruN a/rtl/gemv_engine.sv b/rtl/gemv_engine.sv
    logic [6:0]           cols;
    logic [LANES*16-1:0]  row_scales;
    logic [63:0]          vector_scales;
-@@ -125,6 +127,7 @@
-     .clear_errors  (clear_errors),
+@@ -127,6 +129,7 @@
+     .clear_held    (clear_held),
      .vector        (vector),
      .batch         (batch),
 +    .pause         (pause),
      .cols          (cols),
      .row_scales    (row_scales),
      .vector_scales (vector_scales)
-@@ -161,6 +164,7 @@
+@@ -164,6 +167,7 @@
      .vector_scales     (vector_scales),
      .start_ack         (start_ack),
      .status            (status),
@@ -86,7 +86,7 @@ diff -ruN a/rtl/gemv_engine.sv b/rtl/gemv_engine.sv
      .weight_idle       (weight_idle),
      .act_idle          (act_idle),
      .tile_clear        (tile_clear),
-@@ -274,7 +278,9 @@
+@@ -278,7 +282,9 @@
      .pass_vector     (pass_vector),
      .holding_sum     (holding_sum),
      .holding_carry   (holding_carry),
@@ -100,23 +100,46 @@ diff -ruN a/rtl/gemv_engine.sv b/rtl/gemv_engine.sv
 diff -ruN a/rtl/job_control.sv b/rtl/job_control.sv
 --- a/rtl/job_control.sv
 +++ b/rtl/job_control.sv
-@@ -20,6 +20,7 @@
+@@ -21,6 +21,7 @@
    input  logic [63:0]           vector_scales,
    output logic                  start_ack,
-   output logic [11:0]           status,
+   output logic [12:0]           status,
 +  input  logic                  halted,
    input  logic                  weight_idle,
    input  logic                  act_idle,
    input  logic                  tile_clear,
-@@ -140,7 +141,7 @@
- 
+@@ -156,7 +157,7 @@
    assign status = {
+     result_held | held_set,
      errors | error_set,
 -    1'b0,
 +    halted,
      vector_loaded,
      1'b0,
      tile_loaded,
+diff -ruN a/rtl/revision_id.sv b/rtl/revision_id.sv
+--- a/rtl/revision_id.sv
++++ b/rtl/revision_id.sv
+@@ -3,8 +3,8 @@
+ // change flips the bit by moving one connection (specification, section Spare
+ // cells and revisions). The cells are instantiated here so that synthesis
+ // cannot fold the constant, and the flow marks them dont_touch and places
+-// each bit's ties beside its gate. Bit 0's gate takes its tie-high and
+-// the others their tie-low, so this revision reads 0x01.
++// each bit's ties beside its gate. Bit 4's gate takes its tie-high and
++// the others their tie-low, so this revision reads 0x10.
+ module revision_id (
+   input  logic       read_info,
+   output logic [7:0] revision
+@@ -18,7 +18,7 @@
+ 
+     (* keep *) TIEHIx1_ASAP7_75t_L tie_high (.H(high));
+     (* keep *) TIELOx1_ASAP7_75t_L tie_low (.L(low));
+-    (* keep *) AND2x2_ASAP7_75t_L read_gate (.A(b == 0 ? high : low), .B(read_info), .Y(revision[b]));
++    (* keep *) AND2x2_ASAP7_75t_L read_gate (.A(b == 4 ? high : low), .B(read_info), .Y(revision[b]));
+   end
+ 
+ endmodule
 diff -ruN a/rtl/skip_selector.sv b/rtl/skip_selector.sv
 --- a/rtl/skip_selector.sv
 +++ b/rtl/skip_selector.sv

@@ -1,0 +1,78 @@
+# Metal fix of the base: the patched sources, their synthesis, and the fix on the routed base database,
+# made of spare cells and wiring alone. Its stages rerun on the digests of their inputs.
+
+METAL_BUILD := build/gemv_engine_metal
+METAL_SRC := $(METAL_BUILD)/src
+METAL_LOGS := $(METAL_BUILD)/logs
+METAL_REPORTS := $(METAL_BUILD)/reports
+METAL_PATCHES := metal/rtl.patch $(wildcard metal/bench.patch)
+METAL_ENV := BUILD=$(METAL_BUILD)
+
+.PHONY: metal-src metal-synth metal-patch metal-route metal-final metal-own-checks ci-metal-function ci-metal-early
+
+# Patched copy of the sources
+$(METAL_SRC)/design.json: $(METAL_PATCHES) scripts/eco_design.py $(shell find $(ECO_COPIED) -type f)
+	rm -rf $(METAL_SRC)
+	mkdir -p $(METAL_SRC)
+	cp -r $(ECO_COPIED) $(METAL_SRC)/
+	for patch in $(METAL_PATCHES); do patch -d $(METAL_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 scripts/eco_design.py $@ $(METAL_SRC)
+
+metal-src: $(METAL_SRC)/design.json
+
+METAL_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(METAL_SRC)/design.json"))["files"]))')
+
+# Synthesis of the patched RTL, and the fix mapped onto the base's spare cells
+$(METAL_BUILD)/patch.digest: $(BUILD)/final.digest metal/rtl.patch $(RTL) flow/synth.tcl scripts/eco_patch.py scripts/metal_patch.py FORCE
+	@mkdir -p $(METAL_LOGS) $(METAL_REPORTS)
+	$(call digest)
+
+$(METAL_BUILD)/synth.v: $(METAL_BUILD)/patch.digest | $(METAL_SRC)/design.json $(LIB_DIR)/.unpacked
+	@mkdir -p $(METAL_LOGS) $(METAL_REPORTS)
+	SYNTH_FILES="$(METAL_RTL)" SYNTH_OUT=$@ SYNTH_REPORTS=$(METAL_REPORTS) \
+	  yosys -c flow/synth.tcl > $(METAL_LOGS)/synth.log
+	@grep -E "cells$$|Chip area" $(METAL_REPORTS)/synth_stat.txt
+
+$(METAL_BUILD)/patch.tcl: $(METAL_BUILD)/synth.v $(BUILD)/final.v
+	python3 scripts/metal_patch.py --base $(BUILD)/final.v --def $(BUILD)/final.def --patched $(METAL_BUILD)/synth.v \
+	  --liberty '$(LIB_DIR)/*_SS_*.lib' --work $(METAL_BUILD)/map --tcl $@ --names $(METAL_BUILD)/spare_names.txt \
+	  --report $(METAL_REPORTS)/patch.txt > $(METAL_LOGS)/patch.log \
+	  || { tail -3 $(METAL_LOGS)/patch.log; exit 1; }
+	@tail -3 $(METAL_LOGS)/patch.log
+
+metal-synth: $(METAL_BUILD)/synth.v
+metal-patch: $(METAL_BUILD)/patch.tcl
+
+# Reconnection and routing of the changed nets on the base's final database
+$(METAL_BUILD)/final.digest: $(METAL_BUILD)/patch.digest flow/metal_fix.tcl flow/final.tcl flow/stream_gds.py FORCE
+	$(call digest)
+
+$(METAL_BUILD)/final.odb: $(METAL_BUILD)/final.digest | $(METAL_BUILD)/patch.tcl
+	$(METAL_ENV) BASE_DB=$(BUILD)/final.odb $(OPENROAD) flow/metal_fix.tcl > $(METAL_LOGS)/metal_fix.log
+	@grep "^metal:" $(METAL_LOGS)/metal_fix.log
+
+$(METAL_BUILD)/final.gds: $(METAL_BUILD)/final.odb
+	$(PYTHON_EXE) flow/stream_gds.py gemv_engine $(METAL_BUILD)/final.def $@ > $(METAL_LOGS)/stream_gds.log
+
+$(METAL_BUILD)/reports/final.summary.txt: $(METAL_BUILD)/final.odb flow/report_final.tcl flow/rvt_views.tcl constraints/gemv_engine_func.sdc
+	$(METAL_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/report_final.tcl > $(METAL_LOGS)/report_final.log
+	@cat $@
+
+metal-final: $(METAL_BUILD)/final.gds $(METAL_BUILD)/reports/final.summary.txt
+
+$(METAL_BUILD)/final.v: $(METAL_BUILD)/final.odb
+$(METAL_BUILD)/final.spef: $(METAL_BUILD)/reports/final.summary.txt
+
+# The project's own checks on the metal fix. The floorplan is the base's.
+metal-own-checks: metal-final
+	$(MAKE) -k own-checks BUILD=$(METAL_BUILD) LIB_DIR=$(LIB_DIR) CHECKS=build/checks_metal \
+	  CHECK_DESIGN=$(METAL_SRC)/design.json CLOCK_DBS=$(METAL_BUILD)/final.odb \
+	  X_NETLISTS="$(METAL_BUILD)/synth.v $(METAL_BUILD)/final.v" FLOORPLAN_REF=$(BUILD)/floorplan.odb
+
+# CI on the metal fix: its lock, design, bench and coverage on the patched RTL; its mutants run in
+# make signoff
+ci-metal-function: $(METAL_SRC)/design.json
+	signoff run signoff/gemv_engine_metal.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ci_metal_function
+
+ci-metal-early: $(METAL_BUILD)/synth.v
+	signoff run signoff/gemv_engine_metal.toml --early $(METAL_BUILD)/synth.v --out $(SIGNOFF_OUT)/ci_metal_early
