@@ -183,16 +183,21 @@ final: $(BUILD)/final.gds $(BUILD)/reports/final.summary.txt
 # CI: bench and mutants on the RTL, the flow through global placement, early sign-off on its database
 SIGNOFF_OUT := build/signoff
 
-# Full sign-off of both revisions: every stage to GDS, the command, then the project's own checks
-signoff: final eco-final
+# Full sign-off of the three revisions: every stage to GDS, the command, then the project's own checks
+signoff: final metal-final eco-final
 	status=0; \
 	signoff run signoff/gemv_engine.toml --release -j 8 --out $(SIGNOFF_OUT)/gemv_engine || status=1; \
+	signoff run signoff/gemv_engine_metal.toml --release -j 8 --out $(SIGNOFF_OUT)/gemv_engine_metal || status=1; \
 	signoff run signoff/gemv_engine_eco.toml --release -j 8 --out $(SIGNOFF_OUT)/gemv_engine_eco || status=1; \
-	$(MAKE) -k own-checks trace || status=1; \
+	$(MAKE) -k own-checks trace mutant-proofs || status=1; \
+	$(MAKE) -k metal-own-checks || status=1; \
+	$(MAKE) trace TRACE_SRC=$(METAL_SRC) TRACE_DIR=build/trace_metal || status=1; \
 	$(MAKE) -k eco-own-checks || status=1; \
+	$(MAKE) trace TRACE_SRC=$(ECO_SRC) TRACE_DIR=build/trace_eco || status=1; \
 	exit $$status
 
-ci: ci-function ci-flow ci-early test-floorplan-check latency reset-x-rtl ci-eco-function ci-eco-early
+ci: ci-function ci-flow ci-early test-floorplan-check latency reset-x-rtl ci-metal-function ci-eco-function ci-eco-early \
+  mutant-proofs test-mutant-proofs
 
 ci-function:
 	signoff run signoff/gemv_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
@@ -210,14 +215,12 @@ include tests/mutants/mutants.mk
 # The project's own checks
 include scripts/checks.mk
 
-# The pause ECO
+# The metal fix, and the stepping on top of it (the pause ECO)
+include metal/metal.mk
 include eco/eco.mk
 
-# The metal fix
-include metal/metal.mk
-
 # Hand-off views of each level, once both are final
-handoff: final eco-final
+handoff: final metal-final eco-final
 include flow/handoff.mk
 
 clean:

@@ -11,6 +11,8 @@ global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
 source flow/eco_room.tcl
 
+source flow/spare_cells.tcl
+
 source flow/scan_stitch.tcl
 
 # Buffers kept from the timing-driven passes need their supplies
