@@ -1,10 +1,11 @@
-# Pause ECO: the patched sources, their synthesis, and the ECO on the routed base database.
+# Pause ECO, the stepping: the patched sources (the metal fix's, then the pause), their synthesis, and
+# the ECO on the metal fix's routed database.
 # Its stages rerun on the digests of their inputs, as the base's do.
 
 ECO_BUILD := build/gemv_engine_eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_LOGS := $(ECO_BUILD)/logs
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+ECO_PATCHES := metal/rtl.patch $(wildcard metal/bench.patch) eco/rtl.patch $(wildcard eco/bench.patch)
 ECO_COPIED := rtl tb model sim tests design.json
 ECO_ENV := BUILD=$(ECO_BUILD)
 
@@ -22,8 +23,8 @@ eco-src: $(ECO_SRC)/design.json
 
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
 
-# Synthesis of the patched RTL and the patch against the routed base
-$(ECO_BUILD)/patch.digest: $(BUILD)/final.digest eco/rtl.patch $(RTL) flow/synth.tcl scripts/eco_patch.py FORCE
+# Synthesis of the patched RTL and the patch against the routed metal fix
+$(ECO_BUILD)/patch.digest: $(METAL_BUILD)/final.digest metal/rtl.patch eco/rtl.patch $(RTL) flow/synth.tcl scripts/eco_patch.py FORCE
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	$(call digest)
 
@@ -33,8 +34,8 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/patch.digest | $(ECO_SRC)/design.json $(LIB_D
 	  yosys -c flow/synth.tcl > $(ECO_LOGS)/synth.log
 	@grep -E "cells$$|Chip area" $(ECO_BUILD)/reports/synth_stat.txt
 
-$(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/synth.v $(BUILD)/final.v
-	python3 scripts/eco_patch.py --base $(BUILD)/final.v --patched $(ECO_BUILD)/synth.v \
+$(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/synth.v $(METAL_BUILD)/final.v
+	python3 scripts/eco_patch.py --base $(METAL_BUILD)/final.v --names $(METAL_BUILD)/spare_names.txt --patched $(ECO_BUILD)/synth.v \
 	  --liberty '$(LIB_DIR)/*_SS_*.lib' --tcl $@ --report $(ECO_BUILD)/reports/patch.txt > $(ECO_LOGS)/patch.log \
 	  || { tail -3 $(ECO_LOGS)/patch.log; exit 1; }
 	@tail -3 $(ECO_LOGS)/patch.log
@@ -50,7 +51,7 @@ ECO_REPORTS := $(ECO_BUILD)/reports
 
 $(ECO_BUILD)/place.odb: $(ECO_BUILD)/place.digest | $(ECO_BUILD)/patch.tcl
 	@mkdir -p $(ECO_REPORTS)
-	$(ECO_ENV) BASE_DB=$(BUILD)/final.odb $(OPENROAD) flow/eco_pause.tcl > $(ECO_LOGS)/eco_pause.log
+	$(ECO_ENV) BASE_DB=$(METAL_BUILD)/final.odb $(OPENROAD) flow/eco_pause.tcl > $(ECO_LOGS)/eco_pause.log
 	@grep -E "^eco_(pause|route):" $(ECO_LOGS)/eco_pause.log
 
 eco-place: $(ECO_BUILD)/place.odb

@@ -1,6 +1,6 @@
 # Hand-off views of each level, from the final files under build/LEVEL
 
-HANDOFF_LEVELS ?= gemv_engine gemv_engine_eco
+HANDOFF_LEVELS ?= gemv_engine gemv_engine_metal gemv_engine_eco
 HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CELL := gemv_engine
@@ -53,6 +53,11 @@ $(HANDOFF)/$(1)/$(HANDOFF_CELL)_%.spef: $(HANDOFF_WORK)/$(1)/inputs.digest
 $(HANDOFF)/$(1)/$(HANDOFF_CELL).lef: $(HANDOFF_WORK)/$(1)/inputs.digest flow/handoff_lef.tcl
 	DB=build/$(1)/final.odb OUT=$$@.new $(HANDOFF_OPENROAD) flow/handoff_lef.tcl > $(HANDOFF_WORK)/$(1)/lef.log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/$(1)/lef.log; exit 1; }
+	mv $$@.new $$@
+
+$(HANDOFF)/$(1)/$(HANDOFF_CELL).spares: $(HANDOFF_WORK)/$(1)/inputs.digest flow/handoff_spares.tcl
+	DB=build/$(1)/final.odb OUT=$$@.new $(HANDOFF_OPENROAD) flow/handoff_spares.tcl > $(HANDOFF_WORK)/$(1)/spares.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/$(1)/spares.log; exit 1; }
 	mv $$@.new $$@
 
 $(HANDOFF)/$(1)/$(HANDOFF_CELL).pins: $(HANDOFF_WORK)/$(1)/inputs.digest flow/handoff_pins.tcl
@@ -119,7 +124,7 @@ $(HANDOFF)/$(1)/$(HANDOFF_CELL)_$(2)_%.sdc: $(HANDOFF_WORK)/$(1)/inputs.digest $
 
 endef
 
-handoff_views = $(addprefix $(HANDOFF)/$(1)/$(HANDOFF_CELL),.gds .v .lef .pins .margins \
+handoff_views = $(addprefix $(HANDOFF)/$(1)/$(HANDOFF_CELL),.gds .v .lef .pins .spares .margins \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc)))
 
 $(foreach level,$(sort $(HANDOFF_LEVELS) $(LEVEL)),$(eval $(call handoff_level,$(level))))

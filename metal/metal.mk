@@ -7,14 +7,15 @@ METAL_LOGS := $(METAL_BUILD)/logs
 METAL_REPORTS := $(METAL_BUILD)/reports
 METAL_PATCHES := metal/rtl.patch $(wildcard metal/bench.patch)
 METAL_ENV := BUILD=$(METAL_BUILD)
+METAL_COPIED := rtl tb model sim tests design.json
 
-.PHONY: metal-src metal-synth metal-patch metal-route metal-final metal-own-checks ci-metal-function ci-metal-early
+.PHONY: metal-src metal-synth metal-patch metal-place metal-route metal-final metal-own-checks ci-metal-function ci-metal-early
 
 # Patched copy of the sources
-$(METAL_SRC)/design.json: $(METAL_PATCHES) scripts/eco_design.py $(shell find $(ECO_COPIED) -type f)
+$(METAL_SRC)/design.json: $(METAL_PATCHES) scripts/eco_design.py $(shell find $(METAL_COPIED) -type f)
 	rm -rf $(METAL_SRC)
 	mkdir -p $(METAL_SRC)
-	cp -r $(ECO_COPIED) $(METAL_SRC)/
+	cp -r $(METAL_COPIED) $(METAL_SRC)/
 	for patch in $(METAL_PATCHES); do patch -d $(METAL_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 scripts/eco_design.py $@ $(METAL_SRC)
 
@@ -43,13 +44,32 @@ $(METAL_BUILD)/patch.tcl: $(METAL_BUILD)/synth.v $(BUILD)/final.v
 metal-synth: $(METAL_BUILD)/synth.v
 metal-patch: $(METAL_BUILD)/patch.tcl
 
-# Reconnection and routing of the changed nets on the base's final database
-$(METAL_BUILD)/final.digest: $(METAL_BUILD)/patch.digest flow/metal_fix.tcl flow/final.tcl flow/stream_gds.py FORCE
+# Reconnection of the spares and the global router's ECO round on the base's final database
+$(METAL_BUILD)/place.digest: $(METAL_BUILD)/patch.digest flow/metal_fix.tcl flow/eco_route.tcl FORCE
 	$(call digest)
 
-$(METAL_BUILD)/final.odb: $(METAL_BUILD)/final.digest | $(METAL_BUILD)/patch.tcl
+$(METAL_BUILD)/place.odb: $(METAL_BUILD)/place.digest | $(METAL_BUILD)/patch.tcl
+	@mkdir -p $(METAL_REPORTS)
 	$(METAL_ENV) BASE_DB=$(BUILD)/final.odb $(OPENROAD) flow/metal_fix.tcl > $(METAL_LOGS)/metal_fix.log
 	@grep "^metal:" $(METAL_LOGS)/metal_fix.log
+
+metal-place: $(METAL_BUILD)/place.odb
+
+# The detailed router over the whole block, as for the pause ECO
+$(METAL_BUILD)/route.digest: $(METAL_BUILD)/place.digest flow/eco_detail.tcl flow/eco_detail.sh FORCE
+	$(call digest)
+
+$(METAL_BUILD)/route.odb: $(METAL_BUILD)/route.digest $(METAL_BUILD)/place.odb
+	$(METAL_ENV) OPENROAD="$(OPENROAD)" flow/eco_detail.sh $(METAL_BUILD)
+
+metal-route: $(METAL_BUILD)/route.odb
+
+# The final database, DEF and netlist, with the base's fill as it stands
+$(METAL_BUILD)/final.digest: $(METAL_BUILD)/route.digest flow/metal_final.tcl flow/stream_gds.py FORCE
+	$(call digest)
+
+$(METAL_BUILD)/final.odb: $(METAL_BUILD)/final.digest $(METAL_BUILD)/route.odb
+	$(METAL_ENV) $(OPENROAD) flow/metal_final.tcl > $(METAL_LOGS)/metal_final.log
 
 $(METAL_BUILD)/final.gds: $(METAL_BUILD)/final.odb
 	$(PYTHON_EXE) flow/stream_gds.py gemv_engine $(METAL_BUILD)/final.def $@ > $(METAL_LOGS)/stream_gds.log

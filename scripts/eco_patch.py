@@ -47,6 +47,9 @@ def read_functions(paths):
 
 
 def compile_function(expression):
+    # A tie-high's function is the constant 1, which must set every draw's bit
+    if expression.strip() == "1":
+        return compile("-1", expression, "eval")
     python = expression.replace("!", "~").replace("*", "&").replace("+", "|")
     python = re.sub(r"\b([A-Za-z_]\w*)\b", r'v["\1"]', python)
     return compile(python, expression, "eval")
@@ -211,6 +214,7 @@ def main():
     parser.add_argument("--tcl", required=True, help="odb commands to write")
     parser.add_argument("--report", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--names", help="spare flops of the start and the registers they became")
     args = parser.parse_args()
 
     functions = read_functions(glob.glob(args.liberty))
@@ -222,8 +226,28 @@ def main():
         print(line)
         report.write(line + "\n")
 
-    # Registers by name
-    base_registers = {register_key(n): n for n in base.registers()}
+    # Registers by name. A spare flop that the start's metal fix used takes its register's name from
+    # the fix's list, and a free one is no register of the design.
+    became = {}
+    if args.names:
+        for line in open(args.names):
+            if line.strip() and not line.startswith("#"):
+                spare, key = line.split()
+                became[spare] = key
+    base_registers = {}
+    free_spares = 0
+    for name in base.registers():
+        plain_name = name.lstrip("\\").replace("\\", "")
+        if plain_name in became:
+            base_registers[became.pop(plain_name)] = name
+        elif plain_name.startswith("spare."):
+            free_spares += 1
+        else:
+            base_registers[register_key(name)] = name
+    if became:
+        raise PatchError("spare flops of the list missing from the start: %s" % " ".join(sorted(became)))
+    if free_spares:
+        say("free spare flops left out: %d" % free_spares)
     patched_registers = {register_key(n): n for n in patched.registers()}
     common = sorted(set(base_registers) & set(patched_registers))
     added = sorted(set(patched_registers) - set(base_registers))
@@ -233,14 +257,42 @@ def main():
     if removed:
         raise PatchError("registers missing from the patched netlist: %s" % " ".join(removed))
 
+    # Revision ID: each read gate takes the tie that the patched netlist gives it
+    moved_ties = []
+    base_by_plain = {name.lstrip("\\").replace("\\", ""): name for name in base.cells}
+    base_nets = {net.lstrip("\\").replace("\\", ""): net for net in set(base.driver) | set(base.loads)}
+    for name, (master, pins) in sorted(patched.cells.items()):
+        plain_name = name.lstrip("\\").replace("\\", "")
+        if "revision_id" not in plain_name or not plain_name.endswith("read_gate"):
+            continue
+        if plain_name not in base_by_plain:
+            raise PatchError("read gate %s is missing from the start" % plain_name)
+        base_name = base_by_plain[plain_name]
+        wanted = pins["A"].lstrip("\\").replace("\\", "")
+        if base.cells[base_name][1]["A"].lstrip("\\").replace("\\", "") == wanted:
+            continue
+        if wanted not in base_nets:
+            raise PatchError("the start has no net %s" % wanted)
+        base.reconnect(base_name, "A", base_nets[wanted])
+        moved_ties.append((base_name, base_nets[wanted]))
+        say("revision: %s/A to %s" % (plain_name, wanted))
+
     # One random state for both netlists
     def draw(seed):
         generator = random.Random(seed)
         state = {key: generator.getrandbits(WIDTH) for key in sorted(set(base_registers) | set(patched_registers))}
         ports = {}
 
+        # The revision ties are drawn as inputs, so that copied cones keep reading the read gates and a
+        # later metal change can still flip a bit
+        ties = {}
+
         def sources(netlist, registers):
             values = {}
+            for net in set(netlist.driver) | set(netlist.loads):
+                tie = re.match(r"^axi_regfile\.revision_id\.revision_bit\[(\d+)\]\.(high|low)$", net.lstrip("\\").replace("\\", ""))
+                if tie:
+                    values[net] = ties.setdefault(tie.groups(), generator.getrandbits(WIDTH))
             for key, name in registers.items():
                 pins = netlist.cells[name][1]
                 if "QN" in pins:
@@ -605,6 +657,9 @@ def main():
         for name, (master, pins) in list(base.cells.items()):
             if master == "ASSIGN" or master.startswith(SEQUENTIAL) or name in added_names:
                 continue
+            plain_name = name.lstrip("\\").replace("\\", "")
+            if plain_name.startswith("spare.") or "revision_id" in plain_name:
+                continue
             outputs = [net for pin, net in pins.items() if base.is_output(master, pin)]
             if not outputs or any(base.loads.get(net) or net in port_nets for net in outputs):
                 continue
@@ -634,6 +689,8 @@ def main():
             tcl.write("eco_connect {%s} %s {%s}\n" % (name, pin, reader_net[(name, pin)]))
         for base_name, data in reconnected:
             tcl.write("eco_connect {%s} D {%s}\n" % (base_name, data))
+        for gate, net in moved_ties:
+            tcl.write("eco_connect {%s} A {%s}\n" % (gate.lstrip("\\"), net.lstrip("\\")))
         for name, domain in domains.items():
             tcl.write("eco_flop {%s} %s\n" % (name, domain))
         for name in removed_cells:

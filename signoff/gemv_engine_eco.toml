@@ -12,12 +12,13 @@ synth = "build/gemv_engine_eco/synth.v"
 odb = "build/gemv_engine_eco/final.odb"
 gds = "build/gemv_engine_eco/final.gds"
 
-# The pause ECO starts from the signed-off base database. Its new flops join existing clock leaves.
+# The pause ECO, the stepping, starts from the signed-off metal fix's database. Its new flops join
+# existing clock leaves.
 [frozen]
-start = "build/gemv_engine/final.odb"
+start = "build/gemv_engine_metal/final.odb"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
 except = ["axi_regfile.pause*", "gemv_datapath.selector.pause_seen*", "gemv_datapath.selector.block_open*"]
-reason = "the ECO is a script on the routed base, which keeps the clock tree, the pins, their order and the outline; its three new flops (the pause bit, its clk copy and the open-block flag) are the only new sinks of the clock tree"
+reason = "the ECO is a script on the routed metal fix, which keeps the clock tree, the pins, their order and the outline; its three new flops (the pause bit, its clk copy and the open-block flag) are the only new sinks of the clock tree"
 
 # At most 300 cells added or moved
 [[goal]]
