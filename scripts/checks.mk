@@ -23,6 +23,7 @@ SELECTOR_DB ?= $(BUILD)/final.odb
 SELECTOR_SPEF ?= $(BUILD)/final.spef
 SELECTOR_LIMIT_PS ?= 60
 FLOORPLAN_REF ?= $(BUILD)/floorplan.odb
+SPARES_DB ?= $(BUILD)/final.odb
 
 HOLD_GLOBAL_DB ?= $(BUILD)/global_route.odb
 HOLD_ROUTED_DB ?= $(BUILD)/route.odb
@@ -38,12 +39,12 @@ CLOCK_BAD_BASE ?= $(BUILD)/cts.odb
 ROUTED_CLOCK_DB ?= $(BUILD)/final.odb
 
 
-.PHONY: floorplan-final
+.PHONY: floorplan-final spares-final check-spares-place
 .PHONY: own-checks latency reset-x scan-shift vt-share clock-trees clock-trees-ff selector-loop
 .PHONY: test-own-checks test-latency-check test-x-check test-scan-check test-vt-check test-clock-check
 .PHONY: test-selector-check hold-steps test-hold-steps-check
 
-own-checks: latency reset-x scan-shift vt-share clock-trees selector-loop floorplan-final
+own-checks: latency reset-x scan-shift vt-share clock-trees selector-loop floorplan-final spares-final
 
 # Icarus bench: compile, then run against its verdict line
 #   $(call icarus_check,pass|fail,TAG,FOLDER,TOP,SOURCES,SECONDS)
@@ -91,6 +92,13 @@ scan-shift: $(CHECKS)/cells.v
 floorplan-final:
 	$(CHECK_RUN) pass FLOORPLAN $(CHECKS)/floorplan/final.log 600 \
 	  env DB=$(FLOORPLAN_DB) FLOORPLAN=$(FLOORPLAN_REF) $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+
+# Spare cells: spread, mix, ties, and the flops' clocks and chains
+spares-final:
+	$(CHECK_RUN) pass SPARES $(CHECKS)/spares/final.log 300 env DB=$(SPARES_DB) $(CHECK_OPENROAD) scripts/check_spares.tcl
+
+check-spares-place: $(BUILD)/place.odb
+	$(CHECK_RUN) pass SPARES $(CHECKS)/spares/place.log 300 env DB=$(BUILD)/place.odb $(CHECK_OPENROAD) scripts/check_spares.tcl
 
 # SLVT share
 vt-share:
@@ -206,3 +214,4 @@ test-hold-steps-check:
 	  tclsh scripts/hold_steps_report.tcl $(addprefix $(HOLD_STEPS)/,tree.tsv global_route.tsv) $(CHECKS)/cases/routed_cut.tsv \
 	  $(addprefix $(HOLD_STEPS)/,final.tsv cts.tsv) $(CHECKS)/cases/cut_section_report.txt
 	$(call expect_text,has no section from_inputs at fast,$(CHECKS)/cases/cut_section.log)
+
