@@ -37,12 +37,14 @@ VT_BAD_BASE ?= $(BUILD)/global_place.odb
 IDEAL_CLOCK_DB ?= $(BUILD)/global_place.odb
 CLOCK_BAD_BASE ?= $(BUILD)/cts.odb
 ROUTED_CLOCK_DB ?= $(BUILD)/final.odb
+SPARES_BAD_BASE ?= $(BUILD)/place.odb
+NO_SPARES_DB ?= $(BUILD)/floorplan.odb
 
 
 .PHONY: floorplan-final spares-final check-spares-place
 .PHONY: own-checks latency reset-x scan-shift vt-share clock-trees clock-trees-ff selector-loop
 .PHONY: test-own-checks test-latency-check test-x-check test-scan-check test-vt-check test-clock-check
-.PHONY: test-selector-check hold-steps test-hold-steps-check
+.PHONY: test-selector-check hold-steps test-hold-steps-check test-spare-check
 
 own-checks: latency reset-x scan-shift vt-share clock-trees selector-loop floorplan-final spares-final
 
@@ -152,7 +154,7 @@ define expect_text
 endef
 
 test-own-checks: test-latency-check test-x-check test-scan-check test-vt-check test-clock-check test-selector-check \
-  test-hold-steps-check
+  test-hold-steps-check test-spare-check
 
 test-latency-check:
 	python3 tests/cases/make_bad_rtl.py slow_lanes $(CHECKS)/cases
@@ -215,3 +217,28 @@ test-hold-steps-check:
 	  $(addprefix $(HOLD_STEPS)/,final.tsv cts.tsv) $(CHECKS)/cases/cut_section_report.txt
 	$(call expect_text,has no section from_inputs at fast,$(CHECKS)/cases/cut_section.log)
 
+# Spares made bad from the legalized placement, one fault each
+#   $(call spare_case,CASE,TEXT)
+define spare_case
+	DB=$(SPARES_BAD_BASE) BAD=$(CHECKS)/cases/$(1).odb $(CHECK_OPENROAD) tests/cases/$(1).tcl > $(CHECKS)/cases/$(1)_make.log 2>&1 \
+	  || { tail -5 $(CHECKS)/cases/$(1)_make.log; exit 1; }
+	$(CHECK_RUN) fail SPARES $(CHECKS)/cases/$(1).log 300 env DB=$(CHECKS)/cases/$(1).odb $(CHECK_OPENROAD) scripts/check_spares.tcl
+	$(call expect_text,$(2),$(CHECKS)/cases/$(1).log)
+endef
+
+test-spare-check: $(SPARES_BAD_BASE)
+	@mkdir -p $(CHECKS)/cases
+	$(CHECK_RUN) fail SPARES $(CHECKS)/cases/no_spare_database.log 60 \
+	  env DB=$(CHECKS)/cases/no_such.odb $(CHECK_OPENROAD) scripts/check_spares.tcl
+	$(call expect_text,no database,$(CHECKS)/cases/no_spare_database.log)
+	$(CHECK_RUN) fail SPARES $(CHECKS)/cases/no_spares.log 300 env DB=$(NO_SPARES_DB) $(CHECK_OPENROAD) scripts/check_spares.tcl
+	$(call expect_text,has no spare cells,$(CHECKS)/cases/no_spares.log)
+	$(call spare_case,spare_gate_removed,lacks nand2_0)
+	$(call expect_text,from the nearest whole cluster,$(CHECKS)/cases/spare_gate_removed.log)
+	$(call spare_case,spare_gate_moved,must stand within)
+	$(call expect_text,from the nearest whole cluster,$(CHECKS)/cases/spare_gate_moved.log)
+	$(call spare_case,spare_flop_gated,passes the clock gate)
+	$(call spare_case,spare_flop_off_chain,is on no scan chain)
+	$(call spare_case,spare_input_off_tie,not on a tie of)
+	$(call spare_case,spare_touch_cleared,is not dont_touch)
+	$(call spare_case,spare_no_region,no spare_regfile_region property)
