@@ -196,7 +196,8 @@ signoff: final metal-final eco-final
 	$(MAKE) trace TRACE_SRC=$(ECO_SRC) TRACE_DIR=build/trace_eco || status=1; \
 	exit $$status
 
-ci: ci-function ci-flow ci-early test-floorplan-check latency reset-x-rtl ci-metal-function ci-eco-function ci-eco-early \
+ci: ci-function ci-flow ci-early test-floorplan-check check-spares-place test-spare-check check-revision-place test-revision-check \
+  latency reset-x-rtl ci-metal-function ci-eco-function ci-eco-early \
   mutant-proofs test-mutant-proofs
 
 ci-function:

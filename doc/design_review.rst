@@ -239,3 +239,72 @@ selector deadlocks. The faults were in what the interface promised.
      - Both documents name ``HALTED`` as the exception.
      - ``pause``: each reset alone while halted
 
+
+Spare cells, revisions and the metal fix
+----------------------------------------
+
+The plan for the spare cells, the revision ID, the metal fix and the stepping
+on top of it was reviewed once, by reading it against the flow, the pause
+ECO's records and the synthesis script. These rows are what that reading
+found, with the run or check that closes each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M-1
+     - Holding M6 and M7 as first planned fails. The pause ECO's detailed
+       route over the whole block rerouted 571 to 686 nets and moved
+       neighbours, and the held-net splice of ``pause-10`` and ``pause-11``
+       left 54 to 191 spacing markers and shorts that the router never
+       reported, so a ``[frozen] layers`` bar on M6 and M7 would fail
+       sign-off.
+     - serious
+     - ``base_layers`` is the metal-only bar. Held M6 and M7 is a target
+       with three attempts, and a held-wire method counts only after the
+       kit's DRC and LVS over the whole die.
+     - the metal fix's sign-off with ``--release``, and the list of layers
+       that differ from the base
+   * - M-2
+     - The stepping's netlist patch stops on spares. ``eco_patch.py`` stops
+       when a start register is missing from the patched netlist, and every
+       free spare flop is. Used spares keep spare names, so the patch would
+       add a second flag with clock sinks that ``[frozen]`` does not allow.
+     - serious
+     - The patch skips free spares and names the used ones from the list
+       that the metal fix writes. The pause patches are made again against
+       the metal fix's copy of the sources.
+     - the stepping built from the metal fix's database in ``make signoff``,
+       with ``frozen`` and ``equiv``
+   * - M-3
+     - The revision ties vanish. Synthesis folds a constant 0x00 and maps
+       what is left to one shared tie pair, so no read gate is fed by a
+       bit's tie, and eight tie-low cells alone give no tie-high to move to.
+     - serious
+     - A tie-high, a tie-low and a read gate a bit, instantiated from the
+       kit, kept through synthesis and repair.
+     - ``make check-revision-place`` and ``make revision-final``; the bench
+       reads ``INFO`` at each level
+   * - M-4
+     - One flop loses a flag at the clear. The error bits use a registered
+       set event and ``clear_seen``, because the write-1 clear lasts one
+       ``axi_clk`` cycle and two ``clk`` edges see it. With one flop, a beat
+       held just before the clearing edge is cleared, against the
+       interface's rule.
+     - serious
+     - Two ``clk`` flops and one ``axi_clk`` flop, with the new clear joined
+       to the input of ``clear_seen``.
+     - the metal fix's bench (a write of 1 at and near a setting edge,
+       against the model) and port trace
+   * - M-5
+     - CI would pass 20 minutes. A third level's bench, coverage and mutants
+       join two levels' runs and a 45,000-cell placement on three job slots.
+     - minor
+     - CI measured. The metal level runs lock, design, bench and coverage in
+       CI, and its mutants in ``make signoff``.
+     - the CI wall time in the README

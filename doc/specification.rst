@@ -509,6 +509,82 @@ at (52.8, 180.7) µm. A 16 µm square, or one laid over the loop's own cells,
 cost the loop 200 ps and 69 ps of slack at placement (runs ``place-15`` and
 ``place-16``).
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let the base silicon be changed in metal alone.
+``flow/spare_cells.tcl`` sets them after global placement, ahead of the scan
+stitch and the trees, in clusters of four rows by 3.6 µm. Clusters stand on a
+30 µm grid, each moved to the nearest place that holds no macro, halo, hard
+blockage or ECO square, and more are added until every row site lies within
+22 µm of a cluster. The rule is 25 µm, and the 3 µm between them is left for
+legalization. The register file's region (the middle 90% of its cells in each
+direction) holds at least two clusters. In run ``spare-1`` that gave 41
+clusters and 660 cells, 1.54% of the 42,940 placed cells at placement, with
+84.0 µm² of cell area. The farthest row site was 21.9 µm from a cluster.
+
+A cluster holds the cells below. The mix follows the netlist's own use counts
+(``release-3``): AO21, XNOR2, buffers, inverters, NAND2 and NOR2 are the most
+used gates after the flops, and AOI21 and OAI21 with an inverter make any
+two-level term. The strong buffer drives a long new wire, and the delay cell
+mends hold on a new path from a port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - use counts in ``release-3``
+   * - ``INVx1``
+     - 2
+     - 3,157
+   * - ``NAND2x1``
+     - 2
+     - 1,888
+   * - ``NOR2x1``
+     - 2
+     - 1,015
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - 514, 592
+   * - ``AO21x1``
+     - 1
+     - 4,321
+   * - ``XNOR2x2``
+     - 1
+     - 4,086
+   * - ``BUFx8``
+     - 1
+     - 518
+   * - ``HB4xp67`` (hold delay)
+     - 1
+     - 1,272
+   * - ``SDFHx1`` on ``clk``
+     - 2
+     - 7,890 scan flops
+   * - ``SDFHx1`` on ``axi_clk``
+     - 2, in the register file's region
+     -
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     -
+
+Every gate input and each flop's D is tied to the cluster's tie-low, gate
+outputs are left open, and the gates and ties are ``dont_touch``, so repair
+neither takes nor removes them. The supplies are joined before
+``dont_touch`` is set, since ``global_connect`` skips such a cell. The spare
+flops are not ``dont_touch``, because the tree builder stops on one (ODB-0370).
+They are sinks of the free trees and links of the scan chains, which the
+restitch after the trees orders with the other flops. ``make check-spares-place``
+checks the spread, the mix, the ties and the flops' clocks and chains on the
+placement, and ``make spares-final`` on each level's final database.
+
+The revision ID's 24 cells (see Revisions) are placed by the same script: each
+bit's two ties go beside its read gate before legalization, and the three are
+kept ``dont_touch``. ``make check-revision-place`` and ``make revision-final``
+check that each read gate stands within 2 µm of both of its ties and is fed by
+one of them, and that the ties give the level's revision.
+
 Power
 -----
 
@@ -607,6 +683,49 @@ HB1xp67 to HB4xp67, which the rest of the flow does not use.
    * - scan input
      - 8 ps
      - 8 ps
+
+Revisions
+---------
+
+Three revisions ship. The base silicon is ``gemv_engine``. Its metal fix,
+``gemv_engine_metal``, changes only metal and via layers of the base's routed
+database and adds ``STATUS.RESULT_HELD``. The next stepping,
+``gemv_engine_eco``, starts from the metal fix's routed database and adds the
+pause (see Pause ECO), so it carries the fix too. Firmware tells them apart by
+``INFO[15:8]``, ``REVISION``: 0x00, 0x01 and 0x10.
+
+``rtl/revision_id.sv`` gives each bit of ``REVISION`` a tie-high, a tie-low and
+an AND2 read gate of the kit, gated by the ``INFO`` decode. The gate reads the
+tie-low in the base. Synthesis cannot fold a constant it does not see, and the
+flow keeps the cells, so a metal change flips a bit by moving the gate's one
+input to the tie beside it.
+
+Metal fix
+~~~~~~~~~
+
+``RESULT_HELD`` is built as the error bits are (*Barwon-GEMV interface*,
+section Result held). A ``clk`` flop registers the set event, ``r_valid`` high
+and ``r_ready`` low, and a second holds the flag, read together with the
+event. The clear is an ``axi_clk`` flop set by a write of 1 to ``STATUS`` bit
+12 with ``s_axi_wstrb[1]``, for one ``axi_clk`` cycle, and joined to the input
+of ``clear_seen``, so that only the first of the two ``clk`` edges that see it
+acts. The RTL change is ``metal/rtl.patch``, applied to a copy of the sources.
+
+``scripts/metal_patch.py`` maps the change onto the base's spare cells. It
+simulates the routed base netlist and the patched netlist from the same random
+states, as the pause ECO's patch does, and copies the next-state cones of the
+new and changed registers down to base nets of the same simulated function. A
+changed register keeps its own cone and takes one gate more where the patched
+function is the old one with one more term. The copied logic is then mapped
+by ABC onto the spares' gate types, and each gate and flop takes the nearest
+free spare of its type. The read gate of ``REVISION`` bit 0 moves to its
+tie-high. The result must match the patched netlist on every register and
+output over two draws, or the script stops. ``flow/metal_fix.tcl`` makes the
+connections on the base's final database and runs the global router's ECO
+round on the changed nets, and the pause ECO's detailed-routing stage routes
+them. No cell is added, removed, moved or resized, fill included, and the
+names of the spare flops that became registers go to a list that the stepping
+reads.
 
 Pause ECO
 ---------

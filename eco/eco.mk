@@ -98,7 +98,7 @@ eco-own-checks: eco-final
 	$(MAKE) -k own-checks BUILD=$(ECO_BUILD) LIB_DIR=$(LIB_DIR) CHECKS=build/checks_eco \
 	  CHECK_DESIGN=$(ECO_SRC)/design.json CLOCK_DBS=$(ECO_BUILD)/final.odb \
 	  X_NETLISTS="$(ECO_BUILD)/synth.v $(ECO_BUILD)/final.v" FLOORPLAN_REF=$(BUILD)/floorplan.odb \
-	  SELECTOR_LIMIT_PS=0
+	  SELECTOR_LIMIT_PS=0 REVISION_EXPECT=0x10
 
 # The ECO's netlist and SPEF are written by the rules of final.odb and of its report
 $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb

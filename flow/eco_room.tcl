@@ -52,6 +52,21 @@ set fixed {}
 foreach inst [$block getInsts] {
   if {[$inst isFixed] && ![[$inst getMaster] isBlock] && [near $inst $loop_x $loop_y $reach]} { lappend fixed $inst }
 }
+# Macros with their 2 um halos hold no site, and one square of place-19 lay wholly over a bank
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] - 2 * $dbu}] [expr {[$box yMin] - 2 * $dbu}] \
+    [expr {[$box xMax] + 2 * $dbu}] [expr {[$box yMax] + 2 * $dbu}]]
+}
+proc covers_box {boxes left bottom right top} {
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x2 > $left && $x1 < $right && $y2 > $bottom && $y1 < $top} { return 1 }
+  }
+  return 0
+}
 set loop_cells [lsort -unique $loop_cells]
 proc covers {insts left bottom right top} {
   foreach inst $insts {
@@ -74,7 +89,7 @@ foreach candidate [lsort -integer -index 0 $candidates] {
   set box [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
   lassign $box left bottom right top
   if {$left < [$core xMin] || $bottom < [$core yMin] || $right > [$core xMax] || $top > [$core yMax]} continue
-  if {[covers $loop_cells {*}$box] || [covers $fixed {*}$box]} continue
+  if {[covers $loop_cells {*}$box] || [covers $fixed {*}$box] || [covers_box $macro_boxes {*}$box]} continue
   set square $box
   break
 }

@@ -9,7 +9,7 @@ METAL_PATCHES := metal/rtl.patch $(wildcard metal/bench.patch)
 METAL_ENV := BUILD=$(METAL_BUILD)
 METAL_COPIED := rtl tb model sim tests design.json
 
-.PHONY: metal-src metal-synth metal-patch metal-place metal-route metal-final metal-own-checks ci-metal-function ci-metal-early
+.PHONY: metal-src metal-synth metal-patch metal-place metal-route metal-final metal-layers metal-own-checks ci-metal-function ci-metal-early
 
 # Patched copy of the sources
 $(METAL_SRC)/design.json: $(METAL_PATCHES) scripts/eco_design.py $(shell find $(METAL_COPIED) -type f)
@@ -83,11 +83,20 @@ metal-final: $(METAL_BUILD)/final.gds $(METAL_BUILD)/reports/final.summary.txt
 $(METAL_BUILD)/final.v: $(METAL_BUILD)/final.odb
 $(METAL_BUILD)/final.spef: $(METAL_BUILD)/reports/final.summary.txt
 
+# Layers whose wiring differs from the base's
+$(METAL_REPORTS)/layers.txt: $(METAL_BUILD)/final.odb $(BUILD)/final.odb scripts/metal_layers.py
+	python3 scripts/metal_layers.py $(BUILD)/final.def $(METAL_BUILD)/final.def --report $@.new
+	mv $@.new $@
+
+metal-layers: $(METAL_REPORTS)/layers.txt
+	@cat $<
+
 # The project's own checks on the metal fix. The floorplan is the base's.
-metal-own-checks: metal-final
+metal-own-checks: metal-final metal-layers
 	$(MAKE) -k own-checks BUILD=$(METAL_BUILD) LIB_DIR=$(LIB_DIR) CHECKS=build/checks_metal \
 	  CHECK_DESIGN=$(METAL_SRC)/design.json CLOCK_DBS=$(METAL_BUILD)/final.odb \
-	  X_NETLISTS="$(METAL_BUILD)/synth.v $(METAL_BUILD)/final.v" FLOORPLAN_REF=$(BUILD)/floorplan.odb
+	  X_NETLISTS="$(METAL_BUILD)/synth.v $(METAL_BUILD)/final.v" FLOORPLAN_REF=$(BUILD)/floorplan.odb \
+	  REVISION_EXPECT=0x01
 
 # CI on the metal fix: its lock, design, bench and coverage on the patched RTL; its mutants run in
 # make signoff

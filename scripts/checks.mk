@@ -41,12 +41,12 @@ SPARES_BAD_BASE ?= $(BUILD)/place.odb
 NO_SPARES_DB ?= $(BUILD)/floorplan.odb
 
 
-.PHONY: floorplan-final spares-final check-spares-place
+.PHONY: floorplan-final spares-final check-spares-place revision-final check-revision-place test-revision-check
 .PHONY: own-checks latency reset-x scan-shift vt-share clock-trees clock-trees-ff selector-loop
 .PHONY: test-own-checks test-latency-check test-x-check test-scan-check test-vt-check test-clock-check
 .PHONY: test-selector-check hold-steps test-hold-steps-check test-spare-check
 
-own-checks: latency reset-x scan-shift vt-share clock-trees selector-loop floorplan-final spares-final
+own-checks: latency reset-x scan-shift vt-share clock-trees selector-loop floorplan-final spares-final revision-final
 
 # Icarus bench: compile, then run against its verdict line
 #   $(call icarus_check,pass|fail,TAG,FOLDER,TOP,SOURCES,SECONDS)
@@ -102,6 +102,34 @@ spares-final:
 check-spares-place: $(BUILD)/place.odb
 	$(CHECK_RUN) pass SPARES $(CHECKS)/spares/place.log 300 env DB=$(BUILD)/place.odb $(CHECK_OPENROAD) scripts/check_spares.tcl
 
+# Revision ties beside their read gates, and the revision that they give
+REVISION_EXPECT ?= 0x00
+
+revision-final:
+	$(CHECK_RUN) pass REVISION $(CHECKS)/revision/final.log 300 \
+	  env DB=$(SPARES_DB) EXPECT=$(REVISION_EXPECT) $(CHECK_OPENROAD) scripts/check_revision.tcl
+
+check-revision-place: $(BUILD)/place.odb
+	$(CHECK_RUN) pass REVISION $(CHECKS)/revision/place.log 300 \
+	  env DB=$(BUILD)/place.odb EXPECT=0x00 $(CHECK_OPENROAD) scripts/check_revision.tcl
+
+# The check must fail on a tie moved away, a read gate left free to repair, and a wrong revision
+test-revision-check: $(SPARES_BAD_BASE)
+	@mkdir -p $(CHECKS)/cases
+	for case in revision_tie_moved revision_gate_free; do \
+	  DB=$(SPARES_BAD_BASE) BAD=$(CHECKS)/cases/$$case.odb $(CHECK_OPENROAD) tests/cases/$$case.tcl > $(CHECKS)/cases/$${case}_make.log 2>&1 \
+	    || { tail -5 $(CHECKS)/cases/$${case}_make.log; exit 1; }; \
+	done
+	$(CHECK_RUN) fail REVISION $(CHECKS)/cases/revision_tie_moved.log 300 \
+	  env DB=$(CHECKS)/cases/revision_tie_moved.odb $(CHECK_OPENROAD) scripts/check_revision.tcl
+	$(call expect_text,tie_high is,$(CHECKS)/cases/revision_tie_moved.log)
+	$(CHECK_RUN) fail REVISION $(CHECKS)/cases/revision_gate_free.log 300 \
+	  env DB=$(CHECKS)/cases/revision_gate_free.odb $(CHECK_OPENROAD) scripts/check_revision.tcl
+	$(call expect_text,read_gate is not dont_touch,$(CHECKS)/cases/revision_gate_free.log)
+	$(CHECK_RUN) fail REVISION $(CHECKS)/cases/revision_wrong.log 300 \
+	  env DB=$(SPARES_BAD_BASE) EXPECT=0x01 $(CHECK_OPENROAD) scripts/check_revision.tcl
+	$(call expect_text,not 0x01,$(CHECKS)/cases/revision_wrong.log)
+
 # SLVT share
 vt-share:
 	$(CHECK_RUN) pass VT $(CHECKS)/vt/vt.log 300 env DB=$(VT_DB) $(CHECK_OPENROAD) scripts/check_vt_share.tcl
@@ -154,7 +182,7 @@ define expect_text
 endef
 
 test-own-checks: test-latency-check test-x-check test-scan-check test-vt-check test-clock-check test-selector-check \
-  test-hold-steps-check test-spare-check
+  test-hold-steps-check test-spare-check test-revision-check
 
 test-latency-check:
 	python3 tests/cases/make_bad_rtl.py slow_lanes $(CHECKS)/cases
