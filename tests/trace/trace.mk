@@ -26,11 +26,16 @@ $(TRACE_DIR)/stimulus.txt $(TRACE_DIR)/model_trace.txt &: $(TRACE_MODEL)
 	$(PYTHON) $(TRACE_SRC)/model/workload.py --seed $(TRACE_SEED) $(TRACE_OPTIONS) --stimulus $(TRACE_DIR)/stimulus.txt --trace $(TRACE_DIR)/model_trace.txt > $(TRACE_DIR)/workload.log
 	cat $(TRACE_DIR)/workload.log
 
+# Models of the kit cells that the RTL instantiates (the revision ID's ties and gates)
+$(TRACE_DIR)/cells.v: scripts/sim_cells.py
+	mkdir -p $(TRACE_DIR)
+	$(PYTHON) scripts/sim_cells.py $@ > $(TRACE_DIR)/cells.log
+
 # Verilator harness
-$(TRACE_DIR)/obj/trace_sim: $(TRACE_RTL) $(TRACE_BENCH)
+$(TRACE_DIR)/obj/trace_sim: $(TRACE_RTL) $(TRACE_BENCH) $(TRACE_DIR)/cells.v
 	mkdir -p $(TRACE_DIR)
 	$(VERILATOR) --binary --timing -j $(TRACE_THREADS) -Wno-fatal --top-module trace_tb \
-		-Mdir $(TRACE_DIR)/obj -o trace_sim $(TRACE_BENCH) $(TRACE_RTL) > $(TRACE_DIR)/verilator.log 2>&1 \
+		-Mdir $(TRACE_DIR)/obj -o trace_sim $(TRACE_BENCH) $(TRACE_RTL) $(TRACE_DIR)/cells.v > $(TRACE_DIR)/verilator.log 2>&1 \
 		|| (tail -40 $(TRACE_DIR)/verilator.log; exit 1)
 
 $(TRACE_DIR)/rtl_trace.txt: $(TRACE_DIR)/obj/trace_sim $(TRACE_DIR)/stimulus.txt
