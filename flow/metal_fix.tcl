@@ -30,6 +30,7 @@ proc find_net {name} {
 
 set touched_nets {}
 set used_cells {}
+set endpoints {}
 
 proc touch {net} {
   dict set ::touched_nets [$net getName] $net
@@ -57,6 +58,7 @@ proc metal_connect {inst_name pin net_name} {
     $old setDoNotTouch $old_kept
   }
   set net [find_net $net_name]
+  if {$pin eq "D"} { lappend ::endpoints $inst }
   set net_kept [$net isDoNotTouch]
   $net setDoNotTouch 0
   $iterm connect $net
@@ -84,5 +86,74 @@ close $report
 source flow/eco_route.tcl
 release_nets [dict values $touched_nets] {}
 global_route -end_incremental -verbose
+
+# Hold on the new paths at FF, on global-route parasitics. An endpoint under the margin takes the
+# nearest free spare delay cell in front of its D, in another ECO round of the global router. The
+# margin is the largest loss from the global-route estimate to extraction that we measured on a
+# scan link (12.9 ps, run record Hold steps), plus the 5 ps target, plus 2 ps.
+set ::scan_free 1
+set ::clock_tree_built 1
+set_wire_rc -clock -layer M5
+read_sdc constraints/gemv_engine_func.sdc
+set hold_margin 20.0
+
+proc endpoint_slack {inst kind corner} {
+  set pin [get_pins [$inst getName]/D]
+  set paths [find_timing_paths -path_delay $kind -corner $corner -to $pin]
+  if {![llength $paths]} { return "" }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc free_delay_near {inst} {
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach candidate [$::block getInsts] {
+    if {![regexp {^spare\.(c\d+)\.delay_\d+$} [$candidate getName] -> cluster]} continue
+    if {[[$candidate findITerm A] getNet] ne [$::block findNet spare.$cluster.low]} continue
+    lassign [$candidate getLocation] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set found $candidate
+    }
+  }
+  if {$best eq ""} { error "metal: no free spare delay cell left" }
+  return $found
+}
+
+set delays 0
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -global_routing
+  set short {}
+  foreach inst $endpoints {
+    set slack [endpoint_slack $inst min fast]
+    if {$slack ne "" && $slack < $hold_margin} { lappend short $inst }
+  }
+  if {![llength $short]} break
+  if {$round == 4} { error "metal: [llength $short] endpoints still under the hold margin after three rounds" }
+  global_route -start_incremental
+  set touched_nets {}
+  foreach inst $short {
+    set delay [free_delay_near $inst]
+    set iterm [$inst findITerm D]
+    set net [$iterm getNet]
+    set name metal_delay_[incr delays]
+    metal_net $name
+    metal_connect [$delay getName] A [$net getName]
+    metal_connect [$delay getName] Y $name
+    metal_connect [$inst getName] D $name
+    puts "metal: hold round $round, [$inst getName]/D behind [$delay getName]"
+  }
+  release_nets [dict values $touched_nets] {}
+  global_route -end_incremental -verbose
+}
+puts "metal: $delays spare delay cells in front of endpoints for hold"
+
+set report [open $stem.timing.txt w]
+foreach inst [lsort -unique $endpoints] {
+  puts $report [format "%s setup SS %s hold FF %s hold SS %s" [$inst getName] \
+    [endpoint_slack $inst max slow] [endpoint_slack $inst min fast] [endpoint_slack $inst min slow]]
+}
+close $report
 
 write_db $build/place.odb
