@@ -191,6 +191,7 @@ signoff: final metal-final eco-final
 	signoff run signoff/gemv_engine_eco.toml --release -j 8 --out $(SIGNOFF_OUT)/gemv_engine_eco || status=1; \
 	$(MAKE) -k own-checks trace mutant-proofs || status=1; \
 	$(MAKE) -k metal-own-checks || status=1; \
+	$(MAKE) mutant-proofs-metal || status=1; \
 	$(MAKE) trace TRACE_SRC=$(METAL_SRC) TRACE_DIR=build/trace_metal || status=1; \
 	$(MAKE) -k eco-own-checks || status=1; \
 	$(MAKE) trace TRACE_SRC=$(ECO_SRC) TRACE_DIR=build/trace_eco || status=1; \
@@ -198,7 +199,7 @@ signoff: final metal-final eco-final
 
 ci: ci-function ci-flow ci-early test-floorplan-check check-spares-place test-spare-check check-revision-place test-revision-check \
   latency reset-x-rtl ci-metal-function ci-eco-function ci-eco-early \
-  mutant-proofs test-mutant-proofs
+  mutant-proofs mutant-proofs-metal test-mutant-proofs
 
 ci-function:
 	signoff run signoff/gemv_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function

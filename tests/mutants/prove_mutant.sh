@@ -1,10 +1,12 @@
 #!/bin/bash
-# Miter of one mutant against the RTL: prove_mutant.sh NUMBER FOLDER SECONDS [SOURCES, default .]
+# Miter of one mutant against the RTL: prove_mutant.sh NAME FOLDER SECONDS [SOURCES, default .] [CELL MODELS]
+# NAME is the draw's number, with the level as a prefix for a mutant of a level's own patch (metal_20).
 # Exit 0 proved, 1 failed with a counterexample, 2 undecided or not run.
 set -o pipefail
 number=$1
 folder=$2
 seconds=$3
+cells=$5
 
 here=$(cd "$(dirname "$0")" && pwd)
 patch_file=$here/mutant_$number.patch
@@ -37,6 +39,12 @@ miter=$here/${module}_miter.sv
 
 # Proof. Modules below the one under test come from rtl/ by name.
 sources=("$miter" "$root/$target" "$(cd "$folder" && pwd)/${module}_mutant.sv")
+
+# Kit cells that the module instantiates take the models written from their Liberty functions
+if grep -qE '^\s*(\(\*.*\*\)\s*)?\w+_ASAP7_75t_[LRS]\s' "$root/$target"; then
+  [ -s "$cells" ] || undecided "$target instantiates kit cells, and no cell models were given"
+  sources+=("$(cd "$(dirname "$cells")" && pwd)/$(basename "$cells")")
+fi
 names=$(for file in "${sources[@]}"; do basename "$file"; done | tr '\n' ' ')
 
 cat > "$folder/miter.sby" <<EOF
