@@ -305,11 +305,12 @@ so the patch moves only the load of ``slot_group`` under the stuck condition.
 
 To show that the miters can fail, ``make test-mutant-proofs`` runs the same
 machinery on two mutants that the bench kills (``+test=mixed +seed=3`` catches
-both) and passes only when each proof ends in a counterexample. A time-out, an
-undecided proof or a tool error fails both targets. In ``mutproof-2`` mutant 22
-(``weight_loader``, line 85: ``w_valid`` stuck at 0 in the write request)
-fails on ``weight_write`` at step 1, and mutant 4 (``crossbar``, line 38: bit
-194 of the west word of slot 0 stuck at 0) fails on ``slot_weight`` at step 1.
+both) and passes only when each proof ends in a counterexample. A time-out,
+an undecided proof or a tool error fails each of these targets. In
+``mutproof-2`` mutant 22 (``weight_loader``, line 85: ``w_valid`` stuck at 0
+in the write request) fails on ``weight_write`` at step 1, and mutant 4
+(``crossbar``, line 38: bit 194 of the west word of slot 0 stuck at 0) fails
+on ``slot_weight`` at step 1.
 In ``mutproof-1`` and ``mutproof-2``, ``make mutant-proofs`` took 6.5 s and
 ``make test-mutant-proofs`` 4.6 s of wall time. Earlier runs of the same
 targets on the shared machine took up to 10.1 s and 5.7 s.
@@ -320,6 +321,40 @@ The pause ECO's patches leave ``weight_loader``, ``frame_tracker`` and
 level's patched copy, and both were proved there too (``mutproof-3``, 6.3 s).
 A level whose patches change one of these files needs that run before the
 proof can be claimed for it.
+
+The metal fix's own draw on its patched copy left three survivors
+(``mutproof-4``). Mutants 3 and 105 are the base's, in files that the metal
+patches leave as they are. The third is mutant 20 of that draw, in
+``revision_id``, line 21: ``revision_bit[5].low`` stuck at 0 at pin A of bit
+5's read gate. The stuck value is what the tie-low drives anyway, so
+``REVISION`` cannot change. The sign-off command's own proof cuts kit-cell
+instances out and leaves ``low`` free, so it could not show this.
+
+``make mutant-proofs-metal`` proves all three on
+``build/gemv_engine_metal/src`` and fails if one is not proved. Mutant 20 is
+kept as the patch ``mutant_metal_20.patch``, which applies only to the metal
+copy of the file. ``revision_id_miter`` compares all 8 bits of ``revision``
+for either value of ``read_info``. The tie and AND cells are modeled from the
+functions in the kit's SS Liberty by ``scripts/sim_cells.py``, as for the port
+trace, so the tie-low drives 0, the tie-high 1, and the read gate is
+``A & B``. In ``mutproof-5``, ``abc pdr`` proved 3, 105 and 20 in 1.7 s, 6.2 s
+and 0.5 s, and the target took 12.4 s of wall time from an empty folder, cell
+models included. With the tie-low's output left free instead, as the
+command's proof leaves it, the same miter fails (``mutproof-7``).
+
+``make test-mutant-proofs`` also runs ``metal_bit0_low``, a mutant of the
+metal copy made by hand, in which bit 0's read gate takes its tie-low, so
+``REVISION`` reads 0x00. Its miter ends in a counterexample, as it must
+(``mutproof-6``, 8.7 s for the three caught mutants). The metal level's bench,
+built with Verilator on that copy with the same cell models, fails
+``+test=axi`` at its first ``INFO`` read (``INFO reads 00000010, REVISION 00,
+expected 01``) and passes on the unchanged copy (``mutproof-7``).
+
+The stepping's draw on its own copy left only 3 and 105 (``mutproof-8``). Its
+only mutant in ``revision_id``, number 16 (bit 1's ``low`` stuck at 1, which
+changes ``REVISION``), is caught by ``+test=mixed +seed=2``, so the stepping
+needs no revision proof. 3 and 105 were proved again on that copy
+(``mutproof-9``).
 
 Known weaknesses and unchecked cases
 ------------------------------------

@@ -112,3 +112,9 @@ signoff-15,signoff,20.4,0.0,6.1,,0,6981.9,44930,"signoff --release on release-3'
 mutproof-1,formal,,,,,,,,"make mutant-proofs at b5e928b from an empty build/mutant_proofs: mutants 3 and 105 proved equivalent to the RTL at the ports of weight_loader and crossbar, inputs free, no reset assumed, same free power-up state in both copies (sby abc pdr 0.8 s and 3.0 s); 6.5 s wall"
 mutproof-2,formal,,,,,,,,"make test-mutant-proofs at b5e928b: caught mutants 22 (weight_loader) and 4 (crossbar) end in counterexamples at step 1 on weight_write and slot_weight, as they must; 4.6 s wall"
 mutproof-3,formal,,,,,,,,"make mutant-proofs MUTANT_SRC=build/gemv_engine_eco/src at b5e928b, on the pause ECO's patched copy: mutants 3 and 105 proved (abc pdr 0.5 s and 3.1 s); 6.3 s wall"
+mutproof-4,mutants,,,,,,,,"signoff run signoff/gemv_engine_metal.toml --only mutants -j 4 at d3f1abb on the metal copy: PASS, 179 s; survivors 3, 105 and 20 (revision_id.sv:21, revision_bit[5].low stuck at 0 at pin A of its read_gate); set aside 11, 18, 108"
+mutproof-5,formal,,,,,,,,"make mutant-proofs-metal at d3f1abb from an empty build/mutant_proofs and build/mutant_proofs_metal, on build/gemv_engine_metal/src: the metal draw's survivors 3, 105 and 20 (revision_id bit 5's low stuck at 0 at its read gate) proved at the ports of weight_loader, crossbar and revision_id, kit cells from sim_cells.py (sby abc pdr 1.7 s, 6.2 s, 0.5 s); 12.4 s wall, about 3.5 s of it the cell models"
+mutproof-6,formal,,,,,,,,"make test-mutant-proofs at d3f1abb: caught mutants 22 and 4 on the RTL and metal_bit0_low (bit 0's read gate on its tie-low, REVISION 0x00) on the metal copy all end in counterexamples (weight_write step 1, slot_weight step 1, revision), as they must; 8.7 s wall. mutant-proofs-metal with metal_bit0_low listed as a survivor exits 2"
+mutproof-7,formal,,,,,,,,"by hand at d3f1abb: metal_20 on a cell file whose TIELOx1 output is undriven fails with a counterexample; the metal bench (Verilator, sim_cells.py models) with metal_bit0_low fails +test=axi at clk edge 23 (INFO reads 00000010, REVISION 00, expected 01), and passes on the unchanged metal copy"
+mutproof-8,mutants,,,,,,,,"signoff run signoff/gemv_engine_eco.toml --only mutants -j 4 at 6d28949 on the stepping's copy: PASS, 181 s; survivors 3 and 105, set aside 11, 19, 108; revision_id mutant 16 (bit 1's low stuck at 1) caught by test=mixed,seed=2"
+mutproof-9,formal,,,,,,,,"make mutant-proofs MUTANT_SRC=build/gemv_engine_eco/src MUTANT_PROOFS=build/mutant_proofs_eco at d3f1abb: 3 and 105 proved on the stepping's copy (abc pdr 1.6 s and 8.7 s); 13.7 s wall with the cell models"
