@@ -930,20 +930,56 @@ estimate. On ``release-3`` those are:
 Revisions
 ---------
 
-The base revision is the one described here. In it ``CTRL.PAUSE`` and
-``STATUS.HALTED`` (bit 8 of each) are reserved and read 0, and a write to
-``PAUSE`` is ignored.
+Three revisions ship, each with its own views from ``make handoff``. They are
+told apart by ``INFO[15:8]`` (*Barwon-GEMV interface*, section Registers).
 
-The pause revision (``gemv_engine_eco``) adds ``CTRL.PAUSE``, which halts the
-selector at the next 64-column boundary, and ``STATUS.HALTED``, which reports
-the halt (*Barwon-GEMV interface*, section Pause). With ``PAUSE`` at 0 it is
-cycle-exact with the base at every port. It is made by an ECO script on the
-routed base database and keeps the pins, their order, the outline, the macros
-and the clock tree, so the pin order, the supply pins and the clock figures
-above hold for both revisions, within the ECO's own figures in the README.
-The three new flops hang on existing clock leaves. The ``axi_clk`` flop joins
-chain 6 or 7 and the two ``clk`` flops join chains 0 to 5, each just ahead of
-the base flop nearest to it. A chain that gains an odd number of flops
-changes its polarity at ``scan_out``, so the chip's test patterns must come
-from the revision's own netlist. Both revisions ship, each with its own views
-from ``make handoff``.
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - level
+     - ``REVISION``
+     - built from
+   * - base silicon
+     - ``gemv_engine``
+     - 0x00
+     - the RTL
+   * - metal fix
+     - ``gemv_engine_metal``
+     - 0x01
+     - the base's routed database, in metal and via layers alone
+   * - next stepping
+     - ``gemv_engine_eco``
+     - 0x10
+     - the metal fix's routed database
+
+The metal fix adds ``STATUS.RESULT_HELD`` (bit 12) and is cycle-exact with the
+base at every port but that bit and ``INFO[15:8]``. It keeps every cell of the
+base in its place, fill included, with the pins, their order, the outline and
+the clock tree, so every view but the netlist, the SPEF, the timing and the
+GDS is the base's. Its new flops are spare flops of the base, already sinks of
+the trees and links of the scan chains, so the chains and their lengths are
+the base's too.
+
+The stepping adds ``CTRL.PAUSE`` and ``STATUS.HALTED`` (bit 8 of each), and
+with ``PAUSE`` at 0 it is cycle-exact with the metal fix at every port,
+``INFO[15:8]`` aside. It is made by an ECO script on the metal fix's routed
+database and keeps the pins, their order, the outline, the macros and the
+clock tree. The three new flops hang on existing clock leaves. The ``axi_clk``
+flop joins chain 6 or 7 and the two ``clk`` flops join chains 0 to 5, each
+just ahead of the base flop nearest to it. A chain that gains an odd number of
+flops changes its polarity at ``scan_out``, so the chip's test patterns must
+come from the revision's own netlist.
+
+Spare cells
+-----------
+
+The base holds spare cells for later metal fixes, in clusters of 16 or 18
+cells spread so that every row site lies within 25 µm of one (*Barwon-GEMV
+specification*, section Spare cells). ``make handoff`` writes a map of them
+for each level, ``gemv_engine.spares``, with one line a spare: the instance,
+its cell, the x and y of its origin in µm, whether it is free, used or a tie,
+and for a flop its clock leaf net and its scan chain and link (``chain:link``,
+counted from ``scan_in``). A free gate has every input on its cluster's
+tie-low and its output open, and a free flop has D on the tie-low. A fix that
+uses a spare changes only metal and vias, so its masks start from the base's.

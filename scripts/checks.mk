@@ -70,16 +70,16 @@ netlist-%:
 	  || { tail -5 $(CHECKS)/netlists/$*.log; exit 1; }
 
 # Selection to accumulator update, inside the RTL
-latency:
-	$(call icarus_check,pass,LATENCY,latency,latency_tb,scripts/latency_tb.sv $(CHECK_RTL),120)
+latency: $(CHECKS)/cells.v
+	$(call icarus_check,pass,LATENCY,latency,latency_tb,scripts/latency_tb.sv $(CHECK_RTL) $(CHECKS)/cells.v,120)
 
 # No unknown control output after reset, on the RTL and each netlist
 X_NETLIST_CHECKS := $(addprefix reset-x-,$(basename $(notdir $(X_NETLISTS))))
 
 reset-x: reset-x-rtl $(X_NETLIST_CHECKS)
 
-reset-x-rtl:
-	$(call icarus_check,pass,XCHECK,reset_x/rtl,reset_x_tb,scripts/reset_x_tb.sv $(CHECK_RTL),120)
+reset-x-rtl: $(CHECKS)/cells.v
+	$(call icarus_check,pass,XCHECK,reset_x/rtl,reset_x_tb,scripts/reset_x_tb.sv $(CHECK_RTL) $(CHECKS)/cells.v,120)
 
 reset-x-%: $(CHECKS)/cells.v
 	@test -f $(filter %/$*.v,$(X_NETLISTS)) || { echo "XCHECK FAIL no netlist $(filter %/$*.v,$(X_NETLISTS))"; exit 1; }
@@ -184,13 +184,13 @@ endef
 test-own-checks: test-latency-check test-x-check test-scan-check test-vt-check test-clock-check test-selector-check \
   test-hold-steps-check test-spare-check test-revision-check
 
-test-latency-check:
+test-latency-check: $(CHECKS)/cells.v
 	python3 tests/cases/make_bad_rtl.py slow_lanes $(CHECKS)/cases
-	$(call icarus_check,fail,LATENCY,cases/slow_lanes,latency_tb,scripts/latency_tb.sv -c $(CHECKS)/cases/slow_lanes.f,120)
+	$(call icarus_check,fail,LATENCY,cases/slow_lanes,latency_tb,scripts/latency_tb.sv $(CHECKS)/cells.v -c $(CHECKS)/cases/slow_lanes.f,120)
 
-test-x-check:
+test-x-check: $(CHECKS)/cells.v
 	python3 tests/cases/make_bad_rtl.py unreset_r_last $(CHECKS)/cases
-	$(call icarus_check,fail,XCHECK,cases/unreset_r_last,reset_x_tb,scripts/reset_x_tb.sv -c $(CHECKS)/cases/unreset_r_last.f,120)
+	$(call icarus_check,fail,XCHECK,cases/unreset_r_last,reset_x_tb,scripts/reset_x_tb.sv $(CHECKS)/cells.v -c $(CHECKS)/cases/unreset_r_last.f,120)
 	$(call expect_text,r_last=x,$(CHECKS)/cases/unreset_r_last/sim.log)
 
 test-scan-check: $(CHECKS)/cells.v $(if $(filter $(CHECKS)/netlists/%,$(SCAN_BAD_BASE)),netlist-$(basename $(notdir $(SCAN_BAD_BASE))))
