@@ -239,8 +239,10 @@ def main():
             except PatchError:
                 pass
 
-    # Depth behind buffers and delay cells, so that a match takes the copy that the base has already
-    # delayed for hold (an input port's own net has none)
+    # Depth behind buffers and delay cells. A match takes the copy nearest its source, since the
+    # base's hold buffers on an input cost a new path its setup (dev run on place-19's successor:
+    # r_ready behind its hold buffers left the set event's flop -104.7 ps at SS), and the fix's own
+    # stage mends hold with spare delay cells.
     def depth(net):
         count = 0
         while count < 64:
@@ -345,7 +347,7 @@ def main():
         found = [net for net in found if not net.startswith("1'b")]
         if not found:
             return None
-        return max(found, key=lambda net: (depth(net), net))
+        return min(found, key=lambda net: (depth(net), net))
 
     # Copied logic, as Liberty functions of base nets, for the mapping run
     copied = {}
@@ -461,7 +463,7 @@ def main():
                         flipped = True
                         cost += 1
                     if matches and (best is None or cost < best[0]):
-                        chosen = max(matches, key=lambda other: (depth(other), other))
+                        chosen = min(matches, key=lambda other: (depth(other), other))
                         best = (cost, form, chosen, flipped, net, inverted)
         if best is None:
             return None
