@@ -520,8 +520,10 @@ blockage or ECO square, and more are added until every row site lies within
 22 µm of a cluster. The rule is 25 µm, and the 3 µm between them is left for
 legalization. The register file's region (the middle 90% of its cells in each
 direction) holds at least two clusters. In run ``spare-1`` that gave 41
-clusters and 660 cells, 1.54% of the 42,940 placed cells at placement, with
-84.0 µm² of cell area. The farthest row site was 21.9 µm from a cluster.
+clusters and 660 cells with 84.0 µm² of cell area, 1.54% of the 42,940 placed
+cells at placement and 1.45% of the 45,631 in the final database. The
+farthest row site is 21.9 µm from a cluster, in the hard-blocked gap beside
+bank W0.
 
 A cluster holds the cells below. The mix follows the netlist's own use counts
 (``release-3``): AO21, XNOR2, buffers, inverters, NAND2 and NOR2 are the most

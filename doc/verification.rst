@@ -350,6 +350,14 @@ built with Verilator on that copy with the same cell models, fails
 ``+test=axi`` at its first ``INFO`` read (``INFO reads 00000010, REVISION 00,
 expected 01``) and passes on the unchanged copy (``mutproof-7``).
 
+With the spare cells and the revision ID in the base, the base's own draw in
+``signoff-16`` left a new survivor, mutant 12: ``read_info`` inverted at pin B
+of bit 6's read gate. The gate reads its tie-low, so its output is 0 for
+either value. ``make mutant-proofs`` now proves 3, 105 and 12 on the base's
+sources, 12 with ``revision_id_miter`` and the patch ``mutant_12.patch``
+(``mutproof-10``: 1.9 s, 9.9 s and 0.4 s, 17.2 s of wall time with the cell
+models).
+
 The stepping's draw on its own copy left only 3 and 105 (``mutproof-8``). Its
 only mutant in ``revision_id``, number 16 (bit 1's ``low`` stuck at 1, which
 changes ``REVISION``), is caught by ``+test=mixed +seed=2``, so the stepping

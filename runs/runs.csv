@@ -118,3 +118,7 @@ mutproof-6,formal,,,,,,,,"make test-mutant-proofs at d3f1abb: caught mutants 22 
 mutproof-7,formal,,,,,,,,"by hand at d3f1abb: metal_20 on a cell file whose TIELOx1 output is undriven fails with a counterexample; the metal bench (Verilator, sim_cells.py models) with metal_bit0_low fails +test=axi at clk edge 23 (INFO reads 00000010, REVISION 00, expected 01), and passes on the unchanged metal copy"
 mutproof-8,mutants,,,,,,,,"signoff run signoff/gemv_engine_eco.toml --only mutants -j 4 at 6d28949 on the stepping's copy: PASS, 181 s; survivors 3 and 105, set aside 11, 19, 108; revision_id mutant 16 (bit 1's low stuck at 1) caught by test=mixed,seed=2"
 mutproof-9,formal,,,,,,,,"make mutant-proofs MUTANT_SRC=build/gemv_engine_eco/src MUTANT_PROOFS=build/mutant_proofs_eco at d3f1abb: 3 and 105 proved on the stepping's copy (abc pdr 1.6 s and 8.7 s); 13.7 s wall with the cell models"
+place-19 (stopped),place,56.2,0.0,-8.1,0,,6812.4,46733,"working build at 86bd5f6: spare cells after global placement, 41 clusters and 660 cells (1.54% of 42,940 placed cells); stopped at the tree stage, since the selector's ECO square stood wholly over bank W6 and its halo"
+spare-1,final,21.7,0.0,6.2,,0,7098.6,45619,"working build at bcbc6a2: make final with spare cells and the revision ID, ECO square kept off macros (at (42.8, 200.2) um, 11.8 um from the loop); 1,494 + 54 hold buffers; detailed routing 60 min to 0 markers; swaps from -16.04 ps (733, 727 SLVT); selector loop 97.1 ps; spares 1.45% of 45,631 placed cells, farthest site 21.9 um"
+signoff-16,signoff,21.7,0.0,6.2,,0,7098.6,45619,"signoff run on spare-1's base in the working build: SIGNOFF PASS (29 checks, lock included, record matched); port skew 30.8 ps, clock-pin slew 51.8 ps, IR 2.81%, power 112.21 mW; mutants 28 of 30 and 19 of 20 (3 and 12 survive, and 105 in control logic; 12 is the revision ID's read_info inverted at bit 6's read gate, which reads the tie-low)"
+mutproof-10,formal,,,,,,,,"make mutant-proofs with MUTANTS_SURVIVED 3 105 12 on the base sources at the spare-1 RTL: 3, 105 and 12 (revision ID read_info inverted at bit 6's read gate, which reads the tie-low) proved by abc pdr in 1.9, 9.9 and 0.4 s; 17.2 s wall with the cell models"

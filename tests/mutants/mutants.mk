@@ -7,7 +7,7 @@ MUTANT_SRC ?= .
 MUTANT_CELLS := $(MUTANT_PROOFS)/cells.v
 
 # Survivors of the locked bench, which must be proved, and caught mutants, which must fail
-MUTANTS_SURVIVED := 3 105
+MUTANTS_SURVIVED := 3 105 12
 MUTANTS_CAUGHT := 22 4
 
 # The metal fix's own draw on its patched copy, whose 3 and 105 are the base's

@@ -1,0 +1,108 @@
+Spare cells, the revision ID and the metal fix
+==============================================
+
+Release 1.3 gives the base what a metal-only change of its silicon needs:
+spare cells, and a revision ID that a metal change can flip. The metal fix
+(``gemv_engine_metal``) then uses them for ``STATUS.RESULT_HELD``, and the
+stepping (``gemv_engine_eco``) is built on the metal fix. The runs below were
+made in the working build.
+
+The base with spares
+--------------------
+
+``flow/spare_cells.tcl`` runs after global placement (specification, section
+Spare cells). In ``place-19`` it set 41 clusters, 38 of them on the 30 µm grid,
+one added for a gap and two in the register file's region, 660 cells in all.
+That run was stopped at the tree stage: the selector's ECO square, set by
+``flow/eco_room.tcl`` at the nearest spot that covers no loop cell, stood
+wholly over bank W6 and its halo, where it holds no site. The script never
+looked at macros, and in ``release-3`` the nearest spot happened to be clear.
+It now keeps the square off macros and their halos, and in ``spare-1`` the
+square stands 11.8 µm north of the loop.
+
+``spare-1`` is ``make final`` from synthesis with the spares and the revision
+ID. The revision ID adds 24 cells. The spares took the same places as in
+``place-19``, and the check on the final database reads:
+
+::
+
+   spares: 41 clusters, 660 cells, 1.45% of 45631 placed cells (fill, taps and decaps not counted), 84.0 um2
+   spares: 41 of 41 clusters whole (full mix, within 10.0 um, placed)
+   spares: register file region (94.07 230.75) to (119.28 254.81) um, clusters centered in it: 2
+   spares: 1552038 sites in 1264 rows; the farthest site is 21.89 um from spare.c00, at (45.66, 24.16) um in row ROW_85_2
+   revision: reads 0x00 from the ties
+
+Sign-off of the base in the working build (``signoff-16``) gave SIGNOFF PASS
+with 29 checks, and the own checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``release-3``
+     - ``spare-1``
+   * - setup WNS at SS
+     - +17.1 ps
+     - +21.7 ps
+   * - hold WNS at SS and FF
+     - +18.3 ps, +6.2 ps
+     - +21.0 ps, +6.2 ps
+   * - hold buffers (trees, global route)
+     - 1,228 + 55
+     - 1,494 + 54
+   * - selector loop at SS
+     - 108.3 ps
+     - 97.1 ps
+   * - placed cells
+     - 44,810
+     - 45,619
+   * - cell area
+     - 6,971.2 µm²
+     - 7,098.6 µm²
+   * - utilization at the floorplan, placed, routed
+     - 54.4%, 57.9% routed
+     - 54.4%, 57.3%, 58.2%
+   * - swaps after routing
+     - 284 from -6.25 ps
+     - 733 from -16.04 ps
+   * - SLVT share
+     - 0.7%
+     - 1.6%
+   * - mean tree insertion at SS, clk and axi_clk
+     - 307.5 ps, 319.2 ps
+     - 334.5 ps, 354.3 ps
+   * - port skew
+     - 34.9 ps
+     - 30.8 ps
+   * - clock-pin slew at TT
+     - 38.5 ps
+     - 51.8 ps
+   * - static IR drop
+     - 2.30%
+     - 2.81%
+   * - power on the workload (standard cells)
+     - 111.84 mW (18.23 mW)
+     - 112.21 mW (18.60 mW)
+
+The floorplan's utilization is the placer's effective figure, and the spares
+come after it. Every target of the specification holds, and so do release
+1.2's recovery figures (setup at least +15 ps, hold at FF at least +5 ps, at
+most 2,000 hold buffers, a selector loop of at least 60 ps).
+
+Three figures moved for the worse. The worst clock-pin slew is now a spare
+flop's, ``spare.c02.flop_clk_0``, which stands in the hard-blocked gap beside bank
+W0, in the window level with its clock pin, away from the leaves that serve
+the logic. The worst IR
+drop moved to the tops of the two gaps: VDD at (36.9, 96.9) µm and VSS at
+(135.3, 88.0) µm, near clusters c04 and c07 and the SRAM clock buffers. Both stay under their limits (60 ps and 3%), and neither was traced
+further. The swaps after routing start lower and take 733 cells, against 284;
+the netlist differs from ``release-3`` by the spares, the revision ID and 266
+more hold buffers at the trees, and the router's result moves with every cell
+(release 1.2's weaknesses). The standard-cell power rose by 0.37 mW. The run
+has 86 more clocked flops and 410 more SLVT cells, and we did not break the
+rise down further.
+
+The mutation run drew one new survivor in the base, mutant 12: the revision
+ID's ``read_info`` inverted at bit 6's read gate. The gate reads its tie-low,
+so its output is 0 either way. ``make mutant-proofs`` proves it with the
+revision ID's miter (*Barwon-GEMV verification*, section Survivors).
