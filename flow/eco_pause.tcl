@@ -56,16 +56,28 @@ proc eco_cell {name master_name} {
   lappend ::new_cells [odb::dbInst_create $::block $master $name]
 }
 
+# The revision ID's cells and their tie nets are dont_touch, which odb enforces on connections: it
+# is lifted for the change and set again after it
 proc eco_connect {inst_name pin net_name} {
-  set iterm [[find_inst $inst_name] findITerm $pin]
+  set inst [find_inst $inst_name]
+  set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} { error "eco_pause: no pin $inst_name/$pin" }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     touch $old
+    set old_kept [$old isDoNotTouch]
+    $old setDoNotTouch 0
     $iterm disconnect
+    $old setDoNotTouch $old_kept
   }
   set net [find_net $net_name]
+  set net_kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   $iterm connect $net
+  $net setDoNotTouch $net_kept
+  $inst setDoNotTouch $kept
   touch $net
 }
 
