@@ -87,15 +87,19 @@ source flow/eco_route.tcl
 release_nets [dict values $touched_nets] {}
 global_route -end_incremental -verbose
 
-# Hold on the new paths at FF, on global-route parasitics. An endpoint under the margin takes the
-# nearest free spare delay cell in front of its D, in another ECO round of the global router. The
-# margin is the largest loss from the global-route estimate to extraction that we measured on a
-# scan link (12.9 ps, run record Hold steps), plus the 5 ps target, plus 2 ps.
+# Hold on the new paths at FF, on the base's extracted parasitics, which give the clock trees as
+# sign-off sees them. The fix's new nets are absent from them and count as wires of no length, and
+# a tapped net lacks its new branch, so the data arrive early and the estimate errs on the safe
+# side for hold. On global-route parasitics the set event's flop read +27.9 ps and came out at
+# -4.1 ps extracted (metal-1). An endpoint under the margin takes the nearest free spare delay cell
+# in front of its D, in another ECO round of the global router. The margin is the 5 ps target and
+# 7 ps for a rerouted net that comes out shorter than the base's.
 set ::scan_free 1
 set ::clock_tree_built 1
-set_wire_rc -clock -layer M5
 read_sdc constraints/gemv_engine_func.sdc
-set hold_margin 20.0
+read_spef -corner slow $::env(BASE_SPEF)
+read_spef -corner fast $::env(BASE_SPEF)
+set hold_margin 12.0
 
 proc endpoint_slack {inst kind corner} {
   set pin [get_pins [$inst getName]/D]
@@ -123,9 +127,8 @@ proc free_delay_near {inst} {
 
 set delays 0
 for {set round 1} {$round <= 4} {incr round} {
-  estimate_parasitics -global_routing
   set short {}
-  foreach inst $endpoints {
+  foreach inst [lsort -unique $endpoints] {
     set slack [endpoint_slack $inst min fast]
     if {$slack ne "" && $slack < $hold_margin} { lappend short $inst }
   }

@@ -45,12 +45,12 @@ metal-synth: $(METAL_BUILD)/synth.v
 metal-patch: $(METAL_BUILD)/patch.tcl
 
 # Reconnection of the spares and the global router's ECO round on the base's final database
-$(METAL_BUILD)/place.digest: $(METAL_BUILD)/patch.digest flow/metal_fix.tcl flow/eco_route.tcl FORCE
+$(METAL_BUILD)/place.digest: $(METAL_BUILD)/patch.digest flow/metal_fix.tcl flow/eco_route.tcl constraints/gemv_engine_func.sdc FORCE
 	$(call digest)
 
-$(METAL_BUILD)/place.odb: $(METAL_BUILD)/place.digest | $(METAL_BUILD)/patch.tcl
+$(METAL_BUILD)/place.odb: $(METAL_BUILD)/place.digest $(BUILD)/final.spef | $(METAL_BUILD)/patch.tcl
 	@mkdir -p $(METAL_REPORTS)
-	$(METAL_ENV) BASE_DB=$(BUILD)/final.odb $(OPENROAD) flow/metal_fix.tcl > $(METAL_LOGS)/metal_fix.log
+	$(METAL_ENV) BASE_DB=$(BUILD)/final.odb BASE_SPEF=$(BUILD)/final.spef $(OPENROAD) flow/metal_fix.tcl > $(METAL_LOGS)/metal_fix.log
 	@grep "^metal:" $(METAL_LOGS)/metal_fix.log
 
 metal-place: $(METAL_BUILD)/place.odb
