@@ -122,3 +122,4 @@ place-19 (stopped),place,56.2,0.0,-8.1,0,,6812.4,46733,"working build at 86bd5f6
 spare-1,final,21.7,0.0,6.2,,0,7098.6,45619,"working build at bcbc6a2: make final with spare cells and the revision ID, ECO square kept off macros (at (42.8, 200.2) um, 11.8 um from the loop); 1,494 + 54 hold buffers; detailed routing 60 min to 0 markers; swaps from -16.04 ps (733, 727 SLVT); selector loop 97.1 ps; spares 1.45% of 45,631 placed cells, farthest site 21.9 um"
 signoff-16,signoff,21.7,0.0,6.2,,0,7098.6,45619,"signoff run on spare-1's base in the working build: SIGNOFF PASS (29 checks, lock included, record matched); port skew 30.8 ps, clock-pin slew 51.8 ps, IR 2.81%, power 112.21 mW; mutants 28 of 30 and 19 of 20 (3 and 12 survive, and 105 in control logic; 12 is the revision ID's read_info inverted at bit 6's read gate, which reads the tie-low)"
 mutproof-10,formal,,,,,,,,"make mutant-proofs with MUTANTS_SURVIVED 3 105 12 on the base sources at the spare-1 RTL: 3, 105 and 12 (revision ID read_info inverted at bit 6's read gate, which reads the tie-low) proved by abc pdr in 1.9, 9.9 and 0.4 s; 17.2 s wall with the cell models"
+metal-1,metal,21.4,0.0,-4.1,,0,7098.6,45619,"working build at da94154: make metal-final on spare-1's final database: 19 spare gates and 3 spare flops, 61 connections, 47 nets touched, one spare delay cell on global-route timing; detailed routing 54 min over the whole block with 99 cut nets released, 0 markers; hold -4.1 ps at FF on r_ready into the set event's flop (estimated +27.9 ps); M6 and M7 differ on 35 and 12 nets (attempt 1 at holding them)"

@@ -106,3 +106,70 @@ The mutation run drew one new survivor in the base, mutant 12: the revision
 ID's ``read_info`` inverted at bit 6's read gate. The gate reads its tie-low,
 so its output is 0 either way. ``make mutant-proofs`` proves it with the
 revision ID's miter (*Barwon-GEMV verification*, section Survivors).
+
+The metal fix, first build
+--------------------------
+
+``make metal-final`` on ``spare-1``'s final database is ``metal-1``. The patch
+(``scripts/metal_patch.py``) found three new registers and two changed ones:
+
+::
+
+   new registers: axi_regfile.clear_held job_control.held_set job_control.result_held
+   revision: axi_regfile.revision_id.revision_bit[0].read_gate/A to axi_regfile.revision_id.revision_bit[0].high
+   registers whose next state changes: job_control.clear_seen s_axi_rdata[12]
+   changed register s_axi_rdata[12] keeps its cone, with about 5 gates more
+   copied gates: 9, mapped onto 19 spare gates
+   seed 1: 8035 registers and 117 outputs checked, 0 and 0 mismatching
+   seed 2: 8035 registers and 117 outputs checked, 0 and 0 mismatching
+   spares used: 2 AOI21x1_ASAP7_75t_L, 4 INVx1_ASAP7_75t_L, 9 NAND2x1_ASAP7_75t_L, 4 NOR2x1_ASAP7_75t_L, 3 SDFHx1_ASAP7_75t_L
+
+A first version of the patch matched each tapped net to the copy deepest
+behind the base's buffers, to borrow their hold delay. On the global route of
+``spare-1`` that put ``r_ready`` behind its hold buffers and left the set
+event's flop at -104.7 ps of setup at SS; from the port it had +115.7 ps, so
+the patch now takes the copy nearest the source and lets the fix's stage mend
+hold with spare delay cells.
+
+``flow/metal_fix.tcl`` made 61 connections on 25 cells and touched 47 nets
+(the new ones, the tapped ones and the clusters' tie nets). Timed on
+global-route parasitics with a 20 ps margin at FF, only the clear flop took a
+spare delay cell. The detailed router took 99 more nets whose wires it had
+cut on a pin, ran over the whole block for 54 minutes and ended with no
+marker. The cell count stayed at the base's.
+
+Setup at SS was +21.4 ps, but hold at FF was -4.1 ps on the fix's own path,
+``r_ready`` through a base NOR2 and the spare NAND2 and inverter into the set
+event's flop ``spare.c25.flop_clk_1``. The global-route estimate had given that
+endpoint +27.9 ps. The input's delay is counted from the clock of a port
+register on the gated tree, and the flop is clocked from the free tree, so
+we take the estimate's clock wires for the likely cause. The 32 ps were not
+split further. The fix's
+stage now times the new paths on the base's extracted SPEF, which gives both
+trees as sign-off sees them. The new nets are missing from it and count as
+wires of no length, which makes the data early and the estimate safe for
+hold, so the margin is 12 ps (metal-2).
+
+The layers that differ from the base's, from ``scripts/metal_layers.py`` on
+the two DEFs (shapes of the signal nets):
+
+::
+
+   layer start_only fix_only nets
+   V1 396 417 265
+   M2 1060 1119 358
+   V2 1307 1399 347
+   M3 1208 1393 360
+   V3 410 615 253
+   M4 452 593 264
+   V4 170 215 125
+   M5 187 231 137
+   V5 62 87 35
+   M6 59 70 35
+   V6 21 16 12
+   M7 15 12 12
+
+So the first attempt at holding M6, M7 and their vias missed: 35 nets changed
+on M6 and 12 on M7. The 47 nets of the fix and the 99 cut nets were routed
+again, and the router moved about 360 nets in all, most of them neighbours on
+M2 and M3.
