@@ -9,11 +9,20 @@ A skip selector drops all-zero activation groups and issues two groups a cycle
 into 16 carry-save lanes, and one shared scaler applies the row and vector
 scales. The block is placed flat as `gemv_engine`, with its 12 macros.
 
-Two revisions ship. The base (`gemv_engine`) is the block above. The ECO
-revision (`gemv_engine_eco`) adds `CTRL.PAUSE` and `STATUS.HALTED` for the
-next stepping's debug firmware. It is made by a script on the routed base
-database and keeps its pins, outline, macros and clock tree (specification,
-section Pause ECO; interface, section Pause).
+Two revisions ship in release 1.2. The base (`gemv_engine`) is the block
+above. The ECO revision (`gemv_engine_eco`) adds `CTRL.PAUSE` and
+`STATUS.HALTED` for the next stepping's debug firmware. It is made by a script
+on the routed base database and keeps its pins, outline, macros and clock tree
+(specification, section Pause ECO; interface, section Pause).
+
+From release 1.3 on, three revisions ship, told apart by `INFO[15:8]`
+(`REVISION`). The base carries spare cells and a revision ID whose bits a
+metal change can flip. Its metal fix, `gemv_engine_metal`, adds
+`STATUS.RESULT_HELD` in metal and via layers alone, from spare cells, and
+reads 0x01. The stepping, `gemv_engine_eco`, is then made from the metal fix's
+routed database and reads 0x10 (specification, sections Spare cells and
+Revisions; interface, section Result held). Release 1.3 is not yet built; its
+state is under Status.
 
 <img src="runs/gemv_engine_routed.png" alt="routed gemv_engine, run release-3" width="240">
 
@@ -96,15 +105,17 @@ The standard-cell power is the sign-off total less the macros' 93.61 mW.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis, floorplan, power grid, placement, scan, clock tree, routing and repair scripts |
 | `scripts/` | the project's own checks |
+| `metal/` | the metal fix: RTL and bench patches and its make stages |
 | `eco/` | the pause ECO: RTL and bench patches and its make stages |
-| `signoff/` | sign-off configuration and limits of both levels |
+| `signoff/` | sign-off configuration and limits of the three levels |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the run table, run records and the layout picture |
 
 ## Tools
 
 The project needs the `signoff` command (the project's sign-off), Yosys with
-`read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and the
+`read_slang`, SymbiYosys (`sby`, for the mutant proofs), OpenROAD, Verilator,
+Icarus Verilog, KLayout, Python 3 and the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Only SIGNOFF PASS
 from `signoff` counts as signed off.
 
@@ -114,20 +125,24 @@ The test command, which CI runs, is:
 
     make -j3 ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both
-levels (coverage at 90% of lines and branches; the ECO level on the patched
-copy of the sources), the flow through global placement with its gates (no
-unconstrained endpoint, no constraint that matches nothing, legal macros,
-every supply pin connected), `signoff run --early` on the legalized placement
-and on the ECO's synthesized netlist, the floorplan and scan check together
-with its demonstration on bad inputs, and the latency and four-state checks on
-the RTL.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on the base
+and the stepping, and `--only lock,design,bench,coverage` on the metal fix
+(coverage at 90% of lines and branches; the later levels on their patched
+copies of the sources; the metal fix's mutants run in `make signoff`), the
+flow through global placement with its gates (no unconstrained endpoint, no
+constraint that matches nothing, legal macros, every supply pin connected),
+`signoff run --early` on the legalized placement and on the stepping's
+synthesized netlist, the floorplan, spare-cell and revision-tie checks on the
+placement with their demonstrations on bad inputs, the formal proofs of the
+surviving mutants and their demonstration on caught ones, and the latency and
+four-state checks on the RTL. On a clean clone of d831ee3 it took 9 min 15 s.
 
-`make signoff` builds both levels to GDS from the committed files, runs
-`signoff run --release` on `signoff/gemv_engine.toml` and
-`signoff/gemv_engine_eco.toml`, and then the project's own checks on each
-level and the port trace. `make handoff` writes the hand-off views of both
-levels under `build/handoff/LEVEL/`: GDS, a LEF abstract, Liberty at SS, TT
+`make signoff` builds the three levels to GDS from the committed files, runs
+`signoff run --release` on `signoff/gemv_engine.toml`,
+`signoff/gemv_engine_metal.toml` and `signoff/gemv_engine_eco.toml`, and then
+the project's own checks, the port trace and the mutant proofs on each level.
+`make handoff` writes the hand-off views of the three levels under
+`build/handoff/LEVEL/`, with a map of the spare cells (`gemv_engine.spares`): GDS, a LEF abstract, Liberty at SS, TT
 and FF (each from a session with that corner alone, and from the functional
 SDC without its driving cell and output loads), the netlist, SPEF, a
 standalone SDC for each mode and corner with the port delays as numbers, and
@@ -139,11 +154,20 @@ no longer match the views, and `make handoff-doc RUN=NAME` writes them again. `m
 level from its final files as they stand, and `make test-handoff-check` runs
 that check on bad views.
 
+The metal fix lives in `metal/`: `metal/rtl.patch` and `metal/bench.patch`,
+applied by `make metal-src` to a copy in `build/gemv_engine_metal/src`, and
+`metal/metal.mk` with its stages (`metal-synth`, `metal-patch`, `metal-place`,
+`metal-route`, `metal-final`, `metal-layers`, `metal-own-checks`). The patch
+maps the change onto the base's spare cells, and the stages add, remove, move
+and resize no cell.
+
 The pause ECO lives in `eco/`: `eco/rtl.patch` and `eco/bench.patch`, which
 `make eco-src` applies to a copy in `build/gemv_engine_eco/src`, and
 `eco/eco.mk` with its stages (`eco-synth`, `eco-patch`, `eco-place`,
-`eco-route`, `eco-repair`, `eco-final`, `eco-own-checks`). The base's sources, constraints
-and flow scripts are not touched, so `make` still rebuilds the base exactly.
+`eco-route`, `eco-repair`, `eco-final`, `eco-own-checks`). From release 1.3 on
+its copy takes the metal fix's patches first, and it starts from the metal
+fix's final database. The base's sources, constraints and flow scripts are not
+touched by either, so `make` still rebuilds the base exactly.
 
 Other targets: `make final` (the base's filler, final database, DEF and GDS),
 `make eco` (the base's repair stage, which swaps threshold flavours on
@@ -163,6 +187,11 @@ before the freeze came from the first full sign-off run (`signoff-1`): the
 fetch unit stored a bit that is always 1 in a register without reset, which
 synthesis kept as a constant. The layouts of `route-3` and `route-4` are built
 from this RTL.
+
+Release 1.3 changes the RTL after the freeze once: `INFO[15:8]` becomes the
+revision ID (`rtl/revision_id.sv`, read by the register file), because three
+revisions will ship and no register told them apart. The base reads 0x00, so
+the locked bench passes unchanged.
 
 The outline is fixed with it: core 170.10 × 255.15 µm, die
 172.26 × 257.31 µm (floorplan section of the specification).
