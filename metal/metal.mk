@@ -9,7 +9,7 @@ METAL_PATCHES := metal/rtl.patch $(wildcard metal/bench.patch)
 METAL_ENV := BUILD=$(METAL_BUILD)
 METAL_COPIED := rtl tb model sim tests design.json
 
-.PHONY: metal-src metal-synth metal-patch metal-place metal-route metal-final metal-layers metal-own-checks ci-metal-function ci-metal-early
+.PHONY: metal-src metal-synth metal-patch metal-place metal-route metal-final metal-layers metal-picture metal-own-checks ci-metal-function ci-metal-early
 
 # Patched copy of the sources
 $(METAL_SRC)/design.json: $(METAL_PATCHES) scripts/eco_design.py $(shell find $(METAL_COPIED) -type f)
@@ -90,6 +90,13 @@ $(METAL_REPORTS)/layers.txt: $(METAL_BUILD)/final.odb $(BUILD)/final.odb scripts
 
 metal-layers: $(METAL_REPORTS)/layers.txt
 	@cat $<
+
+# Close-up of the nets that the fix routed again
+$(METAL_REPORTS)/closeup.png: $(METAL_BUILD)/final.odb flow/metal_picture.tcl
+	QT_QPA_PLATFORM=offscreen DB=$(METAL_BUILD)/final.odb NETS=$(METAL_REPORTS)/metal_fix.nets.txt OUT=$@ \
+	  $(OPENROAD) flow/metal_picture.tcl > $(METAL_LOGS)/picture.log
+
+metal-picture: $(METAL_REPORTS)/closeup.png
 
 # The project's own checks on the metal fix. The floorplan is the base's.
 metal-own-checks: metal-final metal-layers

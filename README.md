@@ -135,7 +135,8 @@ constraint that matches nothing, legal macros, every supply pin connected),
 synthesized netlist, the floorplan, spare-cell and revision-tie checks on the
 placement with their demonstrations on bad inputs, the formal proofs of the
 surviving mutants and their demonstration on caught ones, and the latency and
-four-state checks on the RTL. On a clean clone of d831ee3 it took 9 min 15 s.
+four-state checks on the RTL. On a clean clone of d831ee3 it took 9 min 15 s,
+and on a4056b9 13 min 46 s with a detailed route running beside it.
 
 `make signoff` builds the three levels to GDS from the committed files, runs
 `signoff run --release` on `signoff/gemv_engine.toml`,
