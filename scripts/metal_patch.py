@@ -239,6 +239,8 @@ def main():
             except PatchError:
                 pass
 
+    # A match is a driven net, never an input port's own: the port keeps its buffer as the only cell
+    # on its net (sign-off's port_buffers failed on two such taps in metal-2).
     # Depth behind buffers and delay cells. A match takes the copy nearest its source, since the
     # base's hold buffers on an input cost a new path its setup (dev run on place-19's successor:
     # r_ready behind its hold buffers left the set event's flop -104.7 ps at SS), and the fix's own
@@ -344,7 +346,7 @@ def main():
         if ones < WIDTH // 50 or ones > WIDTH - WIDTH // 50:
             return None
         found = [net for net, candidate in signatures.items() if candidate == signature]
-        found = [net for net in found if not net.startswith("1'b")]
+        found = [net for net in found if not net.startswith("1'b") and net in base.driver]
         if not found:
             return None
         return min(found, key=lambda net: (depth(net), net))
@@ -455,11 +457,11 @@ def main():
                         continue
                     wanted = target & mask
                     matches = [other for other, signature in signatures.items()
-                               if (signature & mask) == wanted and not other.startswith("1'b")]
+                               if (signature & mask) == wanted and other in base.driver]
                     flipped = False
                     if not matches:
                         matches = [other for other, signature in signatures.items()
-                                   if ((MASK ^ signature) & mask) == wanted and not other.startswith("1'b")]
+                                   if ((MASK ^ signature) & mask) == wanted and other in base.driver]
                         flipped = True
                         cost += 1
                     if matches and (best is None or cost < best[0]):
