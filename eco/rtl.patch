@@ -120,7 +120,7 @@ diff -ruN a/rtl/job_control.sv b/rtl/job_control.sv
 diff -ruN a/rtl/revision_id.sv b/rtl/revision_id.sv
 --- a/rtl/revision_id.sv
 +++ b/rtl/revision_id.sv
-@@ -3,8 +3,8 @@
+@@ -3,15 +3,15 @@
  // change flips the bit by moving one connection (specification, section Spare
  // cells and revisions). The cells are instantiated here so that synthesis
  // cannot fold the constant, and the flow marks them dont_touch and places
@@ -131,15 +131,14 @@ diff -ruN a/rtl/revision_id.sv b/rtl/revision_id.sv
  module revision_id (
    input  logic       read_info,
    output logic [7:0] revision
-@@ -18,7 +18,7 @@
+ );
  
-     (* keep *) TIEHIx1_ASAP7_75t_L tie_high (.H(high));
-     (* keep *) TIELOx1_ASAP7_75t_L tie_low (.L(low));
--    (* keep *) AND2x2_ASAP7_75t_L read_gate (.A(b == 0 ? high : low), .B(read_info), .Y(revision[b]));
-+    (* keep *) AND2x2_ASAP7_75t_L read_gate (.A(b == 4 ? high : low), .B(read_info), .Y(revision[b]));
-   end
+   for (genvar b = 0; b < 8; b++) begin : revision_bit
+-    localparam bit TiedHigh = b == 0;
++    localparam bit TiedHigh = b == 4;
  
- endmodule
+     /* verilator lint_off UNUSEDSIGNAL */
+     logic high;
 diff -ruN a/rtl/skip_selector.sv b/rtl/skip_selector.sv
 --- a/rtl/skip_selector.sv
 +++ b/rtl/skip_selector.sv

@@ -173,3 +173,52 @@ So the first attempt at holding M6, M7 and their vias missed: 35 nets changed
 on M6 and 12 on M7. The 47 nets of the fix and the 99 cut nets were routed
 again, and the router moved about 360 nets in all, most of them neighbours on
 M2 and M3.
+
+The metal fix, second build
+---------------------------
+
+``metal-2`` is the same patch with the fix's stage timed on the base's
+SPEF. Five spare delay cells went in front of four endpoints in two rounds:
+
+::
+
+   metal: hold round 1, spare.c25.flop_clk_1/D behind spare.c25.delay_0
+   metal: hold round 1, spare.c39.flop_axi_1/D behind spare.c39.delay_0
+   metal: hold round 1, s_axi_rdata\[12\]$_SDFF_PP0_/D behind spare.c34.delay_0
+   metal: hold round 1, spare.c30.flop_clk_1/D behind spare.c30.delay_0
+   metal: hold round 2, spare.c39.flop_axi_1/D behind spare.c29.delay_0
+
+The detailed router again ended with no marker after about 55 minutes. On the
+fix's extracted SPEF its five endpoints read:
+
+=============================================  ============  ===========  ===========
+endpoint                                       setup at SS   hold at FF   hold at SS
+=============================================  ============  ===========  ===========
+``spare.c25.flop_clk_1`` (set event)           +132.4 ps     +31.8 ps     +73.8 ps
+``spare.c30.flop_clk_1`` (flag)                +445.8 ps     +79.8 ps     +171.8 ps
+``spare.c39.flop_axi_1`` (clear)               +284.7 ps     +86.2 ps     +182.3 ps
+``s_axi_rdata[12]``                            +141.7 ps     +99.4 ps     +189.0 ps
+``clear_seen``                                 +577.1 ps     +23.2 ps     +74.5 ps
+=============================================  ============  ===========  ===========
+
+The SPEF estimate had given the set event +22.0 ps at FF, so it erred on the
+safe side, as intended. The block reads setup +21.4 ps at SS and hold
++21.6 ps at SS and +5.1 ps at FF, the last on a base path
+(``scaler.product_s2[0]`` to ``result_buffer.data_second[9]``, +6.2 ps in the
+base), which the reroute moved by 1.1 ps. M6 and M7 changed on 34 and 11 nets,
+about as in ``metal-1``.
+
+Sign-off of ``metal-2`` in the working build (``signoff-17``) passed
+``frozen`` (the same cells in the same places, fill included, with the clock
+tree, pins, their order and the outline), ``equiv`` against the patched RTL's
+synthesis, ``lvs`` and ``slack``, but failed ``electrical``:
+
+::
+
+   fail port_buffers: 2 ports meet logic with no buffer or pad between: s_axi_wdata[12], s_axi_wstrb[1]
+
+The patch had matched the clear's inputs to the ports' own nets, which the
+depth rule takes as the nearest copy. A port's net must hold its buffer alone,
+so the patch now matches only driven nets. On ``spare-1``'s netlist it then
+takes ``net12142`` and ``net14179``, the outputs of the two port buffers, and
+changes nothing else. The metal fix has not been built again with that patch.

@@ -230,7 +230,43 @@ handoff` built and checked both levels' views (`handoff-6`; `r_valid`
 clock-to-output at SS, TT and FF: 433.5, 317.1 and 250.6 ps for the base,
 433.8, 317.4 and 250.8 ps for the ECO revision).
 
-Open item, listed in `tb/pending`:
+Release 1.3 is under way (run record `runs/spares_metal.rst`). The base with
+spare cells and the revision ID was built in the working build (`spare-1`)
+and gave SIGNOFF PASS there (`signoff-16`, 29 checks): setup +21.7 ps at SS,
+hold +6.2 ps at FF, 1,548 hold buffers and a selector loop of 97.1 ps, with
+660 spare cells in 41 clusters (1.45% of 45,631 placed cells) and no row site
+farther than 21.9 µm from a cluster. The metal fix's first build (`metal-1`)
+used 19 spare gates and 3 spare flops and changed no cell, but missed hold at
+FF by 4.1 ps on its own path from `r_ready`, which timing on global-route
+estimates had given +27.9 ps. The second (`metal-2`) times the new paths on
+the base's extracted parasitics and puts five spare delay cells in front of
+four endpoints. It meets setup and hold (+21.4 ps at SS, +5.1 ps at FF on a
+base path, the fix's own paths at least +23.2 ps at FF), and in sign-off
+(`signoff-17`) it passes `frozen`, `equiv`, `lvs` and `slack`, but fails
+`electrical`: the patch had tapped `s_axi_wdata[12]` and `s_axi_wstrb[1]` at
+the ports, ahead of their buffers. The patch now takes only driven nets, and
+the fix has not been built again with it.
+The stepping has not yet been built from the metal fix, and the clean build
+of all three levels with `--release`, their hand-off views and the two
+remaining attempts at holding M6 and M7 are still to come.
+
+| figure | release 1.2 (`release-3`) | release 1.3 so far | run | target |
+|---|---|---|---|---|
+| spare cells | none | 660 cells, 41 clusters, 1.45% of placed cells, farthest site 21.9 µm | `spare-1` | 1% to 2%, every site within 25 µm |
+| base setup at SS, hold at FF | +17.1 ps, +6.2 ps | +21.7 ps, +6.2 ps | `spare-1` | at least +15 ps, +5 ps |
+| base hold buffers | 1,283 | 1,548 | `spare-1` | at most 2,000 |
+| selector loop at SS, base | 108.3 ps | 97.1 ps | `spare-1` | at least 60 ps |
+| metal fix: cells added, removed, moved, resized | | 0 (19 spare gates, 3 spare flops and 5 spare delay cells used) | `metal-2`, `frozen` | 0 |
+| metal fix: layers that differ from the base | | V1 to M7 (35 nets on M6, 12 on M7) in attempt 1; 34 and 11 in `metal-2` | `metal-1`, `metal-2` | M6, M7 and their vias held |
+| metal fix: sign-off | | fails `electrical` (two taps ahead of port buffers), patch fixed, not rebuilt | `signoff-17` | SIGNOFF PASS with `--release` |
+| stepping: cells added or moved against the metal fix | 124 and 0 (against the base) | not built yet | | at most 300 |
+| mutants 3 and 105 | argued | proved equivalent (`mutproof-1`), as are the revision ID's 12 and 20 | `mutproof-1`, `-5`, `-10` | proved, or listed |
+
+Open items, listed in `tb/pending`:
+- Holding M6, M7 and their vias in the metal fix: the first attempt
+  (`metal-1`) missed, since the detailed router over the whole block rerouted
+  about 360 nets, the fix's 47, 99 whose wires it had cut on a pin, and
+  neighbours.
 - The ECO's setup before its swaps is -16.38 ps at SS in `release-3`,
   against -10 ps. The stall term's two gates behind `entry_valid[1]` add
   60 ps ahead of a base path into the clock-gate enable of `_62979_`, which
