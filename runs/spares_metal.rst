@@ -222,3 +222,28 @@ depth rule takes as the nearest copy. A port's net must hold its buffer alone,
 so the patch now matches only driven nets. On ``spare-1``'s netlist it then
 takes ``net12142`` and ``net14179``, the outputs of the two port buffers, and
 changes nothing else. The metal fix has not been built again with that patch.
+
+The project's own checks on ``metal-2`` passed but two. The spare check counts
+what the fix used, and the revision check reads the new value:
+
+::
+
+   spares: used/free by master: AO21x1_ASAP7_75t_L 0/41, AOI21x1_ASAP7_75t_L 2/39, BUFx8_ASAP7_75t_L 0/41, HB4xp67_ASAP7_75t_L 5/36, INVx1_ASAP7_75t_L 4/78, NAND2x1_ASAP7_75t_L 9/73, NOR2x1_ASAP7_75t_L 4/78, OAI21x1_ASAP7_75t_L 0/41, SDFHx1_ASAP7_75t_L 3/83, TIEHIx1_ASAP7_75t_L 0/41, TIELOx1_ASAP7_75t_L 0/41, XNOR2x2_ASAP7_75t_L 0/41
+   revision: reads 0x01 from the ties
+   CLOCKS PASS at SS the mean register insertion of clk (345.9 ps) and axi_clk (362.9 ps) differ by 17.0 ps, limit 30 ps
+   SELECTOR PASS at SS the selector loop has 97.3 ps of setup slack, limit 60 ps
+
+The latency and four-state checks on the metal RTL did not compile: Icarus
+refuses the genvar in the read gate's port expression (``.A(b == 0 ? high :
+low)``), which Verilator and Yosys take. The patches now choose the tie with a
+``localparam``, and both checks pass on the metal and the stepping copies,
+with the same synthesized connection (``revision_bit[0].read_gate/A`` on
+``revision_bit[0].high``). ``metal-2`` was built from the earlier text, whose
+logic is the same.
+
+The stepping has not been built from the metal fix yet. Its netlist patch ran
+once on a development netlist of the metal fix (149 cells added, 9 dead ones
+removed, 16 readers moved, checked on two states), and its first build on
+``metal-1``'s database stopped at once: ``eco_pause.tcl`` moved a revision
+read gate's input without lifting ``dont_touch`` (ODB-0370), which it now
+does.
