@@ -124,6 +124,7 @@ signoff-16,signoff,21.7,0.0,6.2,,0,7098.6,45619,"signoff run on spare-1's base i
 mutproof-10,formal,,,,,,,,"make mutant-proofs with MUTANTS_SURVIVED 3 105 12 on the base sources at the spare-1 RTL: 3, 105 and 12 (revision ID read_info inverted at bit 6's read gate, which reads the tie-low) proved by abc pdr in 1.9, 9.9 and 0.4 s; 17.2 s wall with the cell models"
 metal-1,metal,21.4,0.0,-4.1,,0,7098.6,45619,"working build at da94154: make metal-final on spare-1's final database: 19 spare gates and 3 spare flops, 61 connections, 47 nets touched, one spare delay cell on global-route timing; detailed routing 54 min over the whole block with 99 cut nets released, 0 markers; hold -4.1 ps at FF on r_ready into the set event's flop (estimated +27.9 ps); M6 and M7 differ on 35 and 12 nets (attempt 1 at holding them)"
 metal-2,metal,21.4,0.0,5.1,,0,7098.6,45619,"working build at f448bec: metal-place timed on the base's SPEF (12 ps margin), 5 spare delay cells in front of 4 endpoints in two rounds; detailed routing 0 markers; the fix's endpoints at least +132.4 ps setup at SS and +23.2 ps hold at FF extracted; worst hold at FF +5.1 ps on a base path; M6 and M7 differ on 34 and 11 nets"
-signoff-17,signoff,21.4,0.0,5.1,,0,7098.6,45619,"signoff run on metal-2 in the working build: frozen (base_layers, clock_tree, pins, pin_order, outline), equiv, lvs, slack, macros and the checks listed in the record pass; electrical fails on port_buffers (s_axi_wdata[12] and s_axi_wstrb[1] tapped ahead of their port buffers); patch fixed in 951d2c6, not rebuilt"
+signoff-17,signoff,21.4,0.0,5.1,,0,7098.6,45619,"signoff run on metal-2 in the working build: SIGNOFF FAIL, 28 checks pass (frozen with base_layers, clock_tree, pins, pin_order and outline; equiv, rtl, lvs, drc, slack, gatesim, mutants among them); electrical fails on port_buffers (s_axi_wdata[12] and s_axi_wstrb[1] tapped ahead of their port buffers; patch fixed in 951d2c6, not rebuilt), and record has no row for the new level yet"
 ci-14,ci,,,,,,,,".ci/run on a clean clone of a4056b9 with an empty HOME: exit 0 in 13 min 46 s, a detailed route running beside it"
 ci-15,ci,,,,,,,,".ci/run on a clean clone of e7285e0 with an empty HOME: exit 0 in 11 min 36 s"
+ci-16,ci,,,,,,,,".ci/run on a clean clone of 191a41e with an empty HOME: exit 0 in 9 min 44 s"

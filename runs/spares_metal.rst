@@ -208,10 +208,13 @@ safe side, as intended. The block reads setup +21.4 ps at SS and hold
 base), which the reroute moved by 1.1 ps. M6 and M7 changed on 34 and 11 nets,
 about as in ``metal-1``.
 
-Sign-off of ``metal-2`` in the working build (``signoff-17``) passed
-``frozen`` (the same cells in the same places, fill included, with the clock
-tree, pins, their order and the outline), ``equiv`` against the patched RTL's
-synthesis, ``lvs`` and ``slack``, but failed ``electrical``:
+Sign-off of ``metal-2`` in the working build (``signoff-17``) ended in
+SIGNOFF FAIL with 28 checks passed, among them ``frozen`` (the same cells in
+the same places, fill included, with the clock tree, pins, their order and
+the outline), ``equiv`` against the patched RTL's synthesis, ``rtl``, ``lvs``,
+``drc``, ``slack``, ``gatesim`` and ``mutants``. ``record`` failed because
+``runs/signoff.csv`` has no row for the new level yet, which ``--record``
+writes once the level passes, and ``electrical`` failed:
 
 ::
 

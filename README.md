@@ -135,8 +135,8 @@ constraint that matches nothing, legal macros, every supply pin connected),
 synthesized netlist, the floorplan, spare-cell and revision-tie checks on the
 placement with their demonstrations on bad inputs, the formal proofs of the
 surviving mutants and their demonstration on caught ones, and the latency and
-four-state checks on the RTL. On a clean clone of d831ee3 it took 9 min 15 s,
-and on a4056b9 13 min 46 s with a detailed route running beside it.
+four-state checks on the RTL. On a clean clone of 191a41e it took 9 min 44 s
+(`ci-16`), and on a4056b9 13 min 46 s with a detailed route running beside it.
 
 `make signoff` builds the three levels to GDS from the committed files, runs
 `signoff run --release` on `signoff/gemv_engine.toml`,
@@ -242,9 +242,10 @@ estimates had given +27.9 ps. The second (`metal-2`) times the new paths on
 the base's extracted parasitics and puts five spare delay cells in front of
 four endpoints. It meets setup and hold (+21.4 ps at SS, +5.1 ps at FF on a
 base path, the fix's own paths at least +23.2 ps at FF), and in sign-off
-(`signoff-17`) it passes `frozen`, `equiv`, `lvs` and `slack`, but fails
-`electrical`: the patch had tapped `s_axi_wdata[12]` and `s_axi_wstrb[1]` at
-the ports, ahead of their buffers. The patch now takes only driven nets, and
+(`signoff-17`) 28 checks pass, `frozen`, `equiv`, `lvs`, `drc` and `slack`
+among them, but `electrical` fails, since the patch had tapped
+`s_axi_wdata[12]` and `s_axi_wstrb[1]` at the ports, ahead of their buffers,
+and `record` has no row for the new level yet. The patch now takes only driven nets, and
 the fix has not been built again with it.
 The stepping has not yet been built from the metal fix, and the clean build
 of all three levels with `--release`, their hand-off views and the two
