@@ -128,3 +128,4 @@ signoff-17,signoff,21.4,0.0,5.1,,0,7098.6,45619,"signoff run on metal-2 in the w
 ci-14,ci,,,,,,,,".ci/run on a clean clone of a4056b9 with an empty HOME: exit 0 in 13 min 46 s, a detailed route running beside it"
 ci-15,ci,,,,,,,,".ci/run on a clean clone of e7285e0 with an empty HOME: exit 0 in 11 min 36 s"
 ci-16,ci,,,,,,,,".ci/run on a clean clone of 191a41e with an empty HOME: exit 0 in 9 min 44 s"
+metal-3 (placement only),metal,,,,,,,,"working build at 267e513: metal-place with the patch that matches only driven nets: the clear reads net12142 and net14179 behind the port buffers, 4 spare delay cells in front of 4 endpoints; on the base SPEF the endpoints have at least +152.6 ps setup at SS and +15.0 ps hold at FF; not routed"

@@ -250,3 +250,8 @@ removed, 16 readers moved, checked on two states), and its first build on
 ``metal-1``'s database stopped at once: ``eco_pause.tcl`` moved a revision
 read gate's input without lifting ``dont_touch`` (ODB-0370), which it now
 does.
+
+``metal-3`` ran only the fix's placement stage with the corrected patch. The
+clear now reads the two port buffers' outputs, takes one delay cell instead of
+two, and four delay cells go in all. On the base's SPEF its endpoints read at
+least +152.6 ps of setup at SS and +15.0 ps of hold at FF. It was not routed.
