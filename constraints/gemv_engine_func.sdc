@@ -69,7 +69,9 @@ set_output_delay {*}$outside -max 909 [get_ports {scan_out[6] scan_out[7]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[6] scan_out[7]}]
 
 # Resets
-# rst_n and axi_rst_n are asynchronous to both clocks. Each only clears its two-stage synchronizer, so we bound
-# the wire to those flops at one clk period and drop the hold check, which no outside source can honour.
+# rst_n and axi_rst_n are asynchronous to both clocks. Each reaches only the clears of its two-stage synchronizer,
+# and the synchronizer's output is registered once on its own clock before any logic reads it. We bound the
+# wire to the synchronizer and on to that register at one clk period, and drop the hold check, which no
+# outside source can honour.
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -46,7 +46,8 @@ set_output_delay {*}$outside -max 2500 $axi_outputs
 set_output_delay {*}$outside -min 0 $axi_outputs
 
 # Resets
-# rst_n and axi_rst_n are asynchronous. With test_mode high they reach the reset logic directly, so we bound
-# that wire at half a shift period and drop the hold check, which no outside source can honour.
+# rst_n and axi_rst_n are asynchronous. With test_mode high they pass the synchronizers and reach the reset
+# registers directly, so we bound that wire at half a shift period and drop the hold check, which no outside
+# source can honour.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -1,7 +1,6 @@
 // Activation stream input registers, frame checks and SRAM write requests
 module act_loader (
   input  logic         clk,
-  input  logic         port_rst,
   input  logic         rst,
   input  logic [127:0] a_data,
   input  logic         a_valid,
@@ -21,6 +20,7 @@ module act_loader (
   output logic         error_set
 );
 
+  logic       ready;
   logic       beat;
   logic       last;
   logic [7:0] index_next;
@@ -57,11 +57,14 @@ module act_loader (
   assign open_after = (a_valid && a_ready) ? !drop_next && !closing : frame_open_next;
 
   always_ff @(posedge clk) begin
-    if (port_rst)
-      a_ready <= 1'b0;
+    if (rst)
+      ready <= 1'b0;
     else
-      a_ready <= stream_enable && (!start_pending || open_after);
+      ready <= stream_enable && (!start_pending || open_after);
   end
+
+  // Dropped at the registered reset, as the weight stream's
+  assign a_ready = ready && !rst;
 
   // Input registers
   always_ff @(posedge clk) begin

@@ -7,7 +7,6 @@ module axi_regfile #(
   parameter int LANES = 16
 ) (
   input  logic                  axi_clk,
-  input  logic                  port_rst,
   input  logic                  rst,
   // Address bits 1 and 0 are ignored
   /* verilator lint_off UNUSEDSIGNAL */
@@ -145,43 +144,53 @@ module axi_regfile #(
   end
 
   // Write channel
+  logic write_ready;
+  logic write_response;
+  logic read_ready;
+  logic read_response;
   logic write_take;
   logic read_take;
+
+  // The ports drop their ready and valid as soon as the reset is registered,
+  // one edge before the registers reset, so no transfer reaches them in reset.
+  assign s_axi_awready = write_ready && !rst;
+  assign s_axi_wready = s_axi_awready;
+  assign s_axi_bvalid = write_response && !rst;
+  assign s_axi_arready = read_ready && !rst;
+  assign s_axi_rvalid = read_response && !rst;
 
   assign write_take = s_axi_awready;
   assign read_take = s_axi_arready;
 
   always_ff @(posedge axi_clk) begin
-    if (port_rst) begin
-      s_axi_awready <= 1'b0;
-      s_axi_bvalid <= 1'b0;
+    if (rst) begin
+      write_ready <= 1'b0;
+      write_response <= 1'b0;
       s_axi_bresp <= 2'b00;
     end else begin
-      s_axi_awready <= !rst && !s_axi_awready && !s_axi_bvalid && s_axi_awvalid && s_axi_wvalid;
+      write_ready <= !write_ready && !write_response && s_axi_awvalid && s_axi_wvalid;
       if (write_take) begin
-        s_axi_bvalid <= 1'b1;
+        write_response <= 1'b1;
         s_axi_bresp <= {write_error, 1'b0};
       end else if (s_axi_bready) begin
-        s_axi_bvalid <= 1'b0;
+        write_response <= 1'b0;
       end
     end
   end
 
-  assign s_axi_wready = s_axi_awready;
-
   // Read channel
   always_ff @(posedge axi_clk) begin
-    if (port_rst) begin
-      s_axi_arready <= 1'b0;
-      s_axi_rvalid <= 1'b0;
+    if (rst) begin
+      read_ready <= 1'b0;
+      read_response <= 1'b0;
       s_axi_rresp <= 2'b00;
     end else begin
-      s_axi_arready <= !rst && !s_axi_arready && !s_axi_rvalid && s_axi_arvalid;
+      read_ready <= !read_ready && !read_response && s_axi_arvalid;
       if (read_take) begin
-        s_axi_rvalid <= 1'b1;
+        read_response <= 1'b1;
         s_axi_rresp <= {read_error, 1'b0};
       end else if (s_axi_rready) begin
-        s_axi_rvalid <= 1'b0;
+        read_response <= 1'b0;
       end
     end
   end

@@ -52,9 +52,11 @@ module gemv_engine #(
   assign scan_out = 8'h00;
 
   // Resets
-  logic port_rst;
+  // Each synchronizer's output is registered once on its own clock, and only
+  // that register is read, so every register of one decision sees one value.
+  logic core_reset;
   logic rst;
-  logic axi_port_rst;
+  logic axi_reset;
   logic axi_rst;
   logic axi_hold;
 
@@ -62,26 +64,26 @@ module gemv_engine #(
     .clk       (clk),
     .reset_n   (rst_n),
     .test_mode (test_mode),
-    .reset     (port_rst)
+    .reset     (core_reset)
   );
 
   always_ff @(posedge clk) begin
-    rst <= port_rst;
+    rst <= core_reset;
   end
 
   reset_sync axi_reset_sync (
     .clk       (axi_clk),
     .reset_n   (axi_rst_n),
     .test_mode (test_mode),
-    .reset     (axi_port_rst)
+    .reset     (axi_reset)
   );
 
   always_ff @(posedge axi_clk) begin
-    axi_rst <= axi_port_rst;
+    axi_rst <= axi_reset;
   end
 
-  // The clocks are synchronous, so the core reads the AXI reset directly
-  assign axi_hold = axi_port_rst || axi_rst;
+  // The clocks are synchronous, so the core reads the AXI reset's register directly
+  assign axi_hold = axi_rst;
 
   // Register file
   logic [11:0]          status;
@@ -98,7 +100,6 @@ module gemv_engine #(
 
   axi_regfile #(.LANES(LANES)) axi_regfile (
     .axi_clk       (axi_clk),
-    .port_rst      (axi_port_rst),
     .rst           (axi_rst),
     .s_axi_awaddr  (s_axi_awaddr),
     .s_axi_awvalid (s_axi_awvalid),
@@ -186,7 +187,6 @@ module gemv_engine #(
 
   weight_loader weight_loader (
     .clk            (clk),
-    .port_rst       (port_rst),
     .rst            (rst),
     .w_data         (w_data),
     .w_valid        (w_valid),
@@ -217,7 +217,6 @@ module gemv_engine #(
 
   act_loader act_loader (
     .clk               (clk),
-    .port_rst          (port_rst),
     .rst               (rst),
     .a_data            (a_data),
     .a_valid           (a_valid),
@@ -306,7 +305,6 @@ module gemv_engine #(
 
   result_buffer result_buffer (
     .clk          (clk),
-    .port_rst     (port_rst),
     .rst          (rst),
     .result_valid (result_valid),
     .result       (result),

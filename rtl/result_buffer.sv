@@ -4,7 +4,6 @@
 // that arrives while entry 0 waits. r_ready only advances the buffer.
 module result_buffer (
   input  logic        clk,
-  input  logic        port_rst,
   input  logic        rst,
   input  logic        result_valid,
   input  logic [15:0] result,
@@ -41,6 +40,7 @@ module result_buffer (
   end
 
   // Buffer
+  logic        valid_first;
   logic        valid_second;
   logic [63:0] data_second;
   logic        last_second;
@@ -52,8 +52,8 @@ module result_buffer (
   assign stall = valid_second;
 
   always_ff @(posedge clk) begin
-    if (port_rst) begin
-      r_valid <= 1'b0;
+    if (rst) begin
+      valid_first <= 1'b0;
       valid_second <= 1'b0;
       r_last <= 1'b0;
     end else begin
@@ -64,10 +64,10 @@ module result_buffer (
       end
 
       if (push && (!r_valid || pop)) begin
-        r_valid <= 1'b1;
+        valid_first <= 1'b1;
         r_last <= result_last;
       end else if (pop) begin
-        r_valid <= valid_second;
+        valid_first <= valid_second;
         if (valid_second)
           r_last <= last_second;
       end
@@ -91,6 +91,9 @@ module result_buffer (
       final_second <= result_final;
     end
   end
+
+  // Valid drops at the registered reset, one edge before the buffer empties
+  assign r_valid = valid_first && !rst;
 
   // Last beat of the job accepted
   always_ff @(posedge clk) begin

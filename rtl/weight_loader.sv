@@ -1,7 +1,6 @@
 // Weight stream input registers, frame checks and bank write requests
 module weight_loader (
   input  logic         clk,
-  input  logic         port_rst,
   input  logic         rst,
   input  logic [255:0] w_data,
   input  logic         w_valid,
@@ -20,6 +19,7 @@ module weight_loader (
   output logic         error_set
 );
 
+  logic       ready;
   logic       beat;
   logic       last;
   logic [8:0] index_next;
@@ -56,11 +56,15 @@ module weight_loader (
   assign open_after = (w_valid && w_ready) ? !drop_next && !closing : frame_open_next;
 
   always_ff @(posedge clk) begin
-    if (port_rst)
-      w_ready <= 1'b0;
+    if (rst)
+      ready <= 1'b0;
     else
-      w_ready <= stream_enable && (!start_pending || open_after);
+      ready <= stream_enable && (!start_pending || open_after);
   end
+
+  // The port drops ready as soon as the reset is registered, one edge before
+  // the logic behind it resets, so no beat is taken into logic in reset.
+  assign w_ready = ready && !rst;
 
   // Input registers
   always_ff @(posedge clk) begin

@@ -69,7 +69,7 @@ model = ["sim/fakeram_256x128.v"]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, released through two-stage synchronizers"
+reason = "asynchronous reset pins, into two-stage synchronizers that assert at once and release on the clock; each output is registered once on its own clock before any logic reads it"
 
 [[crossing]]
 scheme = "other"
