@@ -102,7 +102,10 @@ released together or apart, in either order. For the chip this means:
 * A core reset alone aborts a job and can cut a result vector short without
   ``r_last``. The receiver of the result stream must discard such a vector.
 * The SRAM contents and the register file survive a core reset, but the tile
-  and the vectors must be loaded again before the next job.
+  and the vectors must be loaded again before a job that is requested after
+  the reset. A start that is pending stays pending and is taken after the
+  reset, and its job reads the SRAMs as the reset left them, a frame cut by
+  the reset included.
 * An AXI reset alone does not disturb a running job or an open frame. Both
   stream ready signals stay low while either domain is in reset.
 

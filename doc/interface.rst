@@ -260,7 +260,8 @@ returns zero. For example, writing 0x00000100 with ``s_axi_wstrb`` 0x2 to a
      - use
    * - 0
      - ``START``
-     - write 1 to request a job; reads 1 while the request is pending
+     - write 1 to request a job; reads 1 while the request is pending, and at
+       the first ``axi_clk`` edge after the core takes it
    * - 3:2
      - ``VECTOR``
      - slot (0 to 3) written by the next activation frame
@@ -327,7 +328,8 @@ write takes effect.
 
 Scales and ``CTRL.BATCH`` are copied when the core takes a start, and ``COLS``
 both then and at the first beat of each frame, so they may be written for the
-next job while a job runs.
+next job while a job runs. A write that takes effect at the edge that takes a
+start or a frame's first beat is copied only by the next job or frame.
 
 Resets
 ------
@@ -380,11 +382,12 @@ Requests that meet
      - pending; that stream's ready stays high up to the edge that takes the
        closing beat, and the other stream's ready is low. The start is taken at
        the first edge for which both ready signals were low in the cycle before,
-       no beat was taken at the edge before, and no frame is open
+       no beat, written or dropped, was taken at the edge before, and no frame
+       is open
    * - start written while a stream drops beats after a frame without a last
-     - pending; the dropping does not delay the start. The beats left are
-       taken and dropped after the job, up to and including the next beat with
-       a last
+     - pending; the dropping does not hold the start back until the next last.
+       The beats left are taken and dropped after the job, up to and including
+       the next beat with a last
    * - first beat of a frame taken at the first ``clk`` edge after a ``START``
        write takes effect
      - taken, because ready was set before the core saw the start; the frame
@@ -403,13 +406,14 @@ Requests that meet
        frame (``VECTOR``, ``COLS``)
    * - ``COLS`` or ``VECTOR`` written during a frame
      - the open frame keeps the values copied at the edge that took its first
-       beat, including a write that takes effect at that same edge
+       beat, not including a write that takes effect at that same edge
    * - AXI read and write to one register at the same edge
      - the read returns the old value
    * - ``STATUS`` flag set by the core near the edge at which a write of 1
        clears it
-     - the flag ends set if it first reads 1 in the cycle just before that
-       edge or in the cycle just after it, and ends clear if it read 1 earlier
+     - the flag ends set if an event sets it so that it would first read 1 in
+       the cycle just before that edge or in the cycle just after it, whether
+       or not it already reads 1, and ends clear if its last event came earlier
    * - ``PAUSE`` written
      - ignored in the base revision. The ECO revision's cases are under
        Pause
@@ -426,10 +430,11 @@ the base at the ports only in ``STATUS`` bit 12 and ``INFO[15:8]``.
 ``r_ready`` is low, and reads 1 from the cycle after that edge. It follows the
 error bits' rules in every other respect. Writing ``STATUS`` with
 ``s_axi_wdata[12]`` and ``s_axi_wstrb[1]`` set clears it at the first ``clk``
-edge after the write takes effect, and a beat held near that edge follows the
-case of a flag set near a clear under Requests that meet. A core reset clears
-it, and an AXI reset keeps it. A read of ``STATUS`` returns the value of the
-``clk`` cycle that ends at the ``axi_clk`` edge at which the register is read.
+edge after the write takes effect. A beat held at that edge or at the edge
+before it keeps the flag set, whether or not it already reads 1, as for any
+flag set near a clear under Requests that meet. A core reset clears it, and an
+AXI reset keeps it. A read of ``STATUS`` returns the value of the ``clk`` cycle
+that ends at the ``axi_clk`` edge at which the register is read.
 
 Pause (ECO revision)
 --------------------
@@ -464,18 +469,19 @@ Halting
 ``PAUSE`` takes effect at the first ``clk`` edge after the write that sets it
 takes effect. From that edge on, the selector issues only the groups of a
 block that it has started and not finished, and the end token only when that
-block is the pass's last. It starts no new block. Once no started block is
-left, the selector is halted and ``HALTED`` reads 1, from the cycle after the
-one in which the block finishes, or at once if no block was started.
+block is the pass's last. It starts no new block, and the words of blocks that
+it has not started stay in the word queue. Once no started block is left, the
+selector is halted and ``HALTED`` reads 1, from the cycle after the one in
+which the block finishes, or at once if no block was started.
 
 While halted, the selector issues no group and no end token. The word queue
-keeps the words already fetched and takes more until the fetch credit of five
-words is used. Groups and end tokens issued before the halt go down the
-pipeline as usual. A pass whose end token has issued completes, its result
-beats leave with the usual back-pressure from ``r_ready``, and the holding
-registers are freed as usual. So after a halt, results can still arrive for up
-to two passes: the rest of the pass that the scaler is working on, and the
-whole of the pass whose end token issued last.
+takes more words until the fetch credit of five words is used. Groups and end
+tokens issued before the halt go down the pipeline as usual. A pass whose end
+token has issued completes, its result beats leave with the usual back-pressure
+from ``r_ready``, and the holding registers are freed as usual. So after a
+halt, results can still arrive for up to two passes: the rest of the pass that
+the scaler is working on, and the whole of the pass whose end token issued
+last.
 
 ``PAUSE`` may be set at any time. Set between jobs, or while no job has been
 run, it halts the selector at once, and ``HALTED`` reads 1 while no job runs. A

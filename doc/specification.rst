@@ -95,8 +95,8 @@ faults are handled:
   flag and leaves the loaded flag clear. The following beats are accepted and
   dropped up to and including the next beat with a last, so the next frame
   starts in step. Dropped beats write nothing. A stream that is dropping beats
-  does not hold back a start. Its ready is low during the job, and the dropping
-  goes on after it.
+  does not hold a start back until the next last. Its ready is low during the
+  job, and the dropping goes on after it.
 
 The first beat of a frame clears the loaded flag of what it writes.
 
@@ -105,9 +105,10 @@ Jobs
 
 Writing 1 to ``CTRL.START`` requests a job. The core takes the request at a
 ``clk`` edge when no job runs, no frame is open, both stream ready signals were
-low in the cycle before and no beat was taken at the edge before, so every
-accepted beat has been written. It copies ``CTRL.BATCH``, ``COLS``, the row
-scales and the vector scales, sets ``STATUS.BUSY`` and clears ``STATUS.DONE``.
+low in the cycle before and no beat, written or dropped, was taken at the edge
+before, so every accepted beat has been written. It copies ``CTRL.BATCH``,
+``COLS``, the row scales and the vector scales, sets ``STATUS.BUSY`` and clears
+``STATUS.DONE``.
 A start written while a job runs or while a start is already pending is refused
 with ``SLVERR`` and sets ``STATUS.START_ERROR``.
 
@@ -302,8 +303,10 @@ reservation and the result buffer, drops ``w_ready``, ``a_ready`` and
 ``r_valid``, clears every status flag and closes any open frame. A result vector
 can be cut without ``r_last``, and the receiver must discard it. The register
 file and the SRAM contents are kept, but the tile and the vectors must be
-loaded again before the next job, because their flags are clear. A start that
-is pending stays pending and is taken after the reset. The core acknowledges a
+loaded again before a job that is requested after the reset, because their
+flags are clear. A start that is pending stays pending and is taken after the
+reset, and its job reads the SRAMs as the reset left them, a frame cut by the
+reset included. The core acknowledges a
 start it has taken to the register file over two ``clk`` cycles, from a register
 that no reset clears. A start taken just before a core reset, or at its first
 edge while the logic behind the handshake registers still runs, is therefore
