@@ -361,11 +361,25 @@ rises. For example, with both pins rising in one cycle just after an
 edge. The AXI ready signals rise at the earliest on the
 fourth ``axi_clk`` edge after ``axi_rst_n`` rises.
 
-A transfer can complete on the first edge after a reset asserts, and never
-later while it lasts. The same holds for a pending start, which the core can
-take at the first ``clk`` edge after ``rst_n`` falls. That job is aborted at
-once and is not run again. A result vector cut by a core reset ends without
-``r_last`` and must be discarded.
+After ``rst_n`` falls, a stream transfer can complete at the first ``clk``
+edge, and never later while the reset lasts. The same holds for a pending
+start, which the core can take at that edge. That job is aborted at once and is
+not run again. A result vector cut by a core reset ends without ``r_last`` and
+must be discarded.
+
+After ``axi_rst_n`` falls, an AXI transfer can complete at the first
+``axi_clk`` edge, and never later while the reset lasts. The core sees the AXI
+reset from that edge on, and the register file takes its reset values at the
+second ``axi_clk`` edge. A stream beat can still be taken at the ``clk`` edge
+that follows the first ``axi_clk`` edge, and at no later edge while the reset
+lasts. A start that is pending when ``axi_rst_n`` falls can still be taken at
+any ``clk`` edge up to and including the first ``axi_clk`` edge. Its job runs
+to the end with the ``BATCH``, ``COLS`` and scales that the register file held
+before the edge that took it. A start that has not been taken by then is
+cleared with the register file and does not run.
+
+An edge counts as the first after a fall only if the pin fell at least a setup
+time before it. Otherwise the next edge of that clock takes its place.
 
 Requests that meet
 ------------------

@@ -283,11 +283,18 @@ Resets
 Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
 ``axi_rst_n`` for ``axi_clk``. Each is asserted asynchronously into a two-stage
 synchronizer in its own domain (``reset_sync``) and released through it. The
-synchronizer's output resets the port handshake registers. A copy delayed by
-one cycle resets the logic behind them, so a port can complete a transfer on
-the first edge after its reset asserts, into logic that is still running, and
-never on a later edge while the logic is in reset. From the synchronizer on,
-resets are synchronous. In ``shift`` mode, ``test_mode`` makes the
+synchronizer's output is registered once on the same clock (``rst`` and
+``axi_rst``), and no other register reads it. From that register on, resets
+are synchronous, so every register that takes part in one decision, such as
+the take of a start, sees one value of each reset at each edge. The core reads
+``axi_rst`` directly, as it reads the other register file outputs.
+
+Each port's ready and valid outputs are their handshake registers gated by the
+reset register of the port's clock. A port therefore drops them in the cycle
+after the edge that registers its reset, and the logic behind it resets at the
+next edge. So a port can complete a transfer on the first edge after its reset
+asserts, into logic that is still running, and never on a later edge while the
+logic is in reset. In ``shift`` mode, ``test_mode`` makes the
 synchronizer's output follow its reset pin.
 
 Only control and handshake state is reset, with the accumulators and the status

@@ -364,6 +364,16 @@ changes ``REVISION``), is caught by ``+test=mixed +seed=2``, so the stepping
 needs no revision proof. 3 and 105 were proved again on that copy
 (``mutproof-9``).
 
+Registering the reset synchronizers' outputs moved the mutation points, so
+the draws on that RTL number the crossbar mutant 107 instead of 105. It is the
+same mutation of ``crossbar.sv``, line 37, and ``mutant_107.patch`` restates it.
+In ``mutproof-11`` the base's draw left 3, 107 and 12, and the metal fix's and
+the stepping's draws left 3 and 107. The metal draw's mutant 20 was not drawn
+again, and its proof stays in ``make mutant-proofs-metal``. On these sources
+``make mutant-proofs`` proved 3, 107 and 12, ``make mutant-proofs-metal`` proved
+3, 107 and 20, and ``make test-mutant-proofs`` saw 22, 4 and ``metal_bit0_low``
+fail, in 29 s of wall time for the three targets.
+
 Known weaknesses and unchecked cases
 ------------------------------------
 

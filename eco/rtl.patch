@@ -1,7 +1,7 @@
 diff -ruN a/rtl/axi_regfile.sv b/rtl/axi_regfile.sv
 --- a/rtl/axi_regfile.sv
 +++ b/rtl/axi_regfile.sv
-@@ -38,6 +38,7 @@
+@@ -37,6 +37,7 @@
    output logic                  clear_held,
    output logic [1:0]            vector,
    output logic [1:0]            batch,
@@ -9,7 +9,7 @@ diff -ruN a/rtl/axi_regfile.sv b/rtl/axi_regfile.sv
    output logic [6:0]            cols,
    output logic [LANES*16-1:0]   row_scales,
    output logic [63:0]           vector_scales
-@@ -71,7 +72,7 @@
+@@ -70,7 +71,7 @@
    logic [31:0] ctrl_value;
    logic [31:0] cols_value;
  
@@ -18,7 +18,7 @@ diff -ruN a/rtl/axi_regfile.sv b/rtl/axi_regfile.sv
    assign cols_value = {25'b0, cols};
  
    // Read decode
-@@ -198,6 +199,7 @@
+@@ -207,6 +208,7 @@
        start_pending <= 1'b0;
        vector <= 2'd0;
        batch <= 2'd0;
@@ -26,7 +26,7 @@ diff -ruN a/rtl/axi_regfile.sv b/rtl/axi_regfile.sv
        cols <= 7'd64;
      end else begin
        if (start_ack)
-@@ -206,6 +208,8 @@
+@@ -215,6 +217,8 @@
        if (write_take && write_ctrl && !start_refusal) begin
          vector <= ctrl_fields[1:0];
          batch <= ctrl_fields[3:2];
@@ -61,7 +61,7 @@ diff -ruN a/rtl/gemv_datapath.sv b/rtl/gemv_datapath.sv
 diff -ruN a/rtl/gemv_engine.sv b/rtl/gemv_engine.sv
 --- a/rtl/gemv_engine.sv
 +++ b/rtl/gemv_engine.sv
-@@ -93,6 +93,8 @@
+@@ -95,6 +95,8 @@
    logic                 clear_held;
    logic [1:0]           vector;
    logic [1:0]           batch;
@@ -70,7 +70,7 @@ diff -ruN a/rtl/gemv_engine.sv b/rtl/gemv_engine.sv
    logic [6:0]           cols;
    logic [LANES*16-1:0]  row_scales;
    logic [63:0]          vector_scales;
-@@ -127,6 +129,7 @@
+@@ -128,6 +130,7 @@
      .clear_held    (clear_held),
      .vector        (vector),
      .batch         (batch),
@@ -78,7 +78,7 @@ diff -ruN a/rtl/gemv_engine.sv b/rtl/gemv_engine.sv
      .cols          (cols),
      .row_scales    (row_scales),
      .vector_scales (vector_scales)
-@@ -164,6 +167,7 @@
+@@ -165,6 +168,7 @@
      .vector_scales     (vector_scales),
      .start_ack         (start_ack),
      .status            (status),
@@ -86,7 +86,7 @@ diff -ruN a/rtl/gemv_engine.sv b/rtl/gemv_engine.sv
      .weight_idle       (weight_idle),
      .act_idle          (act_idle),
      .tile_clear        (tile_clear),
-@@ -278,7 +282,9 @@
+@@ -277,7 +281,9 @@
      .pass_vector     (pass_vector),
      .holding_sum     (holding_sum),
      .holding_carry   (holding_carry),

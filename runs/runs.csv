@@ -129,3 +129,4 @@ ci-14,ci,,,,,,,,".ci/run on a clean clone of a4056b9 with an empty HOME: exit 0 
 ci-15,ci,,,,,,,,".ci/run on a clean clone of e7285e0 with an empty HOME: exit 0 in 11 min 36 s"
 ci-16,ci,,,,,,,,".ci/run on a clean clone of 191a41e with an empty HOME: exit 0 in 9 min 44 s"
 metal-3 (placement only),metal,,,,,,,,"working build at 267e513: metal-place with the patch that matches only driven nets: the clear reads net12142 and net14179 behind the port buffers, 4 spare delay cells in front of 4 endpoints; on the base SPEF the endpoints have at least +152.6 ps setup at SS and +15.0 ps hold at FF; not routed"
+mutproof-11,mutants,,,,,,,,"working tree on 7a2c6bd's RTL (reset registers): signoff --only mutants on the base, metal and stepping copies left 3, 107 (the crossbar mutant, 105 in earlier draws) and 12 on the base, 3 and 107 on the other two; make mutant-proofs (3, 107, 12), mutant-proofs-metal (3, 107, metal_20) and test-mutant-proofs (22, 4, metal_bit0_low fail) pass, 29 s"

@@ -7,13 +7,13 @@ MUTANT_SRC ?= .
 MUTANT_CELLS := $(MUTANT_PROOFS)/cells.v
 
 # Survivors of the locked bench, which must be proved, and caught mutants, which must fail
-MUTANTS_SURVIVED := 3 105 12
+MUTANTS_SURVIVED := 3 107 12
 MUTANTS_CAUGHT := 22 4
 
-# The metal fix's own draw on its patched copy, whose 3 and 105 are the base's
+# The metal fix's own draw on its patched copy, whose 3 and 107 are the base's
 MUTANT_METAL_SRC := build/gemv_engine_metal/src
 MUTANT_METAL_PROOFS := build/mutant_proofs_metal
-MUTANTS_SURVIVED_METAL := 3 105 metal_20
+MUTANTS_SURVIVED_METAL := 3 107 metal_20
 MUTANTS_CAUGHT_METAL := metal_bit0_low
 
 .PHONY: mutant-proofs mutant-proofs-metal test-mutant-proofs

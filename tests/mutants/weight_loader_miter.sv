@@ -1,7 +1,6 @@
 // Weight loader against its mutated copy, at the weight loader's ports
 module weight_loader_miter (
   input logic         clk,
-  input logic         port_rst,
   input logic         rst,
   input logic [255:0] w_data,
   input logic         w_valid,
@@ -32,7 +31,6 @@ module weight_loader_miter (
 
   weight_loader gold (
     .clk            (clk),
-    .port_rst       (port_rst),
     .rst            (rst),
     .w_data         (w_data),
     .w_valid        (w_valid),
@@ -53,7 +51,6 @@ module weight_loader_miter (
 
   weight_loader_mutant mutant (
     .clk            (clk),
-    .port_rst       (port_rst),
     .rst            (rst),
     .w_data         (w_data),
     .w_valid        (w_valid),
