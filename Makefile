@@ -199,7 +199,7 @@ signoff: final metal-final eco-final
 
 ci: ci-function ci-flow ci-early test-floorplan-check check-spares-place test-spare-check check-revision-place test-revision-check \
   latency reset-x-rtl ci-metal-function ci-eco-function ci-eco-early \
-  mutant-proofs mutant-proofs-metal test-mutant-proofs
+  mutant-proofs mutant-proofs-metal test-mutant-proofs reset-take test-reset-take
 
 ci-function:
 	signoff run signoff/gemv_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function

@@ -270,3 +270,52 @@ test-spare-check: $(SPARES_BAD_BASE)
 	$(call spare_case,spare_input_off_tie,not on a tie of)
 	$(call spare_case,spare_touch_cleared,is not dont_touch)
 	$(call spare_case,spare_no_region,no spare_regfile_region property)
+
+# AXI reset falling inside the take logic's delay before the clk edge that takes a start, on the
+# synthesized netlist with the cell delays of an SS SDF. test-reset-take runs it on the RTL from
+# before the reset fix, rebuilt by a reverse patch, where it must fail.
+RESET_TAKE := build/reset_take
+RESET_TAKE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["files"]))')
+RESET_TAKE_SWEEP := +first=120 +last=280 +step=2
+
+.PHONY: reset-take test-reset-take
+
+$(RESET_TAKE)/cells.v: scripts/sim_cells.py
+	@mkdir -p $(RESET_TAKE)
+	python3 scripts/sim_cells.py $@
+
+#   $(call reset_take,pass|fail,FOLDER,SOURCES)
+define reset_take
+	@for tool in yosys sta iverilog vvp; do \
+	  command -v $$tool > /dev/null || { echo "reset-take FAIL no $$tool"; exit 1; }; \
+	done
+	@mkdir -p $(RESET_TAKE)/$(2)/reports
+	env LIB_DIR=$(LIB_DIR) SYNTH_FILES="$(3)" SYNTH_OUT=$(RESET_TAKE)/$(2)/synth.v SYNTH_REPORTS=$(RESET_TAKE)/$(2)/reports \
+	  yosys -c flow/synth.tcl > $(RESET_TAKE)/$(2)/synth.log 2>&1 \
+	  || { tail -5 $(RESET_TAKE)/$(2)/synth.log; echo "reset-take FAIL synthesis"; exit 1; }
+	@grep -E "cells$$" $(RESET_TAKE)/$(2)/reports/synth_stat.txt
+	env LIB_DIR=$(LIB_DIR) NETLIST=$(RESET_TAKE)/$(2)/synth.v SDF=$(RESET_TAKE)/$(2)/synth.sdf \
+	  sta -no_init -exit scripts/reset_take_sdf.tcl > $(RESET_TAKE)/$(2)/sdf.log 2>&1 \
+	  && test -s $(RESET_TAKE)/$(2)/synth.sdf && ! grep -qE "^(Error|reset-take FAIL)" $(RESET_TAKE)/$(2)/sdf.log \
+	  || { grep -E "^(Error|reset-take)" $(RESET_TAKE)/$(2)/sdf.log | tail -5; echo "reset-take FAIL no SDF"; exit 1; }
+	python3 scripts/reset_take.py --netlist $(RESET_TAKE)/$(2)/synth.v --sdf $(RESET_TAKE)/$(2)/synth.sdf \
+	  --cells $(RESET_TAKE)/cells.v --out-netlist $(RESET_TAKE)/$(2)/netlist.v --out-cells $(RESET_TAKE)/$(2)/cells.v \
+	  --out-probes $(RESET_TAKE)/$(2)/probes.svh
+	$(CHECK_IVERILOG) -gspecify -I $(RESET_TAKE)/$(2) -o $(RESET_TAKE)/$(2)/sim.vvp -s reset_take_tb scripts/reset_take_tb.sv \
+	  $(RESET_TAKE)/$(2)/netlist.v $(RESET_TAKE)/$(2)/cells.v $(CHECK_MACROS) > $(RESET_TAKE)/$(2)/compile.log 2>&1 \
+	  || { grep -v "sorry: constant selects" $(RESET_TAKE)/$(2)/compile.log | tail -20; echo "reset-take FAIL the bench does not compile"; exit 1; }
+	$(CHECK_RUN) $(1) reset-take $(RESET_TAKE)/$(2)/sim.log 900 vvp -n $(RESET_TAKE)/$(2)/sim.vvp $(RESET_TAKE_SWEEP)
+endef
+
+reset-take: $(RESET_TAKE)/cells.v $(LIB_DIR)/.unpacked
+	$(call reset_take,pass,after,$(RESET_TAKE_RTL))
+
+test-reset-take: $(RESET_TAKE)/cells.v $(LIB_DIR)/.unpacked
+	rm -rf $(RESET_TAKE)/before/rtl
+	@mkdir -p $(RESET_TAKE)/before
+	cp -r rtl $(RESET_TAKE)/before/rtl
+	patch --batch --forward --no-backup-if-mismatch -r - -s -p1 -d $(RESET_TAKE)/before < tests/cases/reset_take_before.patch \
+	  || { echo "reset-take FAIL the patch to the RTL before the reset fix does not apply"; exit 1; }
+	$(call reset_take,fail,before,$(addprefix $(RESET_TAKE)/before/,$(RESET_TAKE_RTL)))
+	$(call expect_text,trials disagree,$(RESET_TAKE)/before/sim.log)
+	$(call expect_text,: split,$(RESET_TAKE)/before/sim.log)
