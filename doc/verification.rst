@@ -374,9 +374,38 @@ again, and its proof stays in ``make mutant-proofs-metal``. On these sources
 3, 107 and 20, and ``make test-mutant-proofs`` saw 22, 4 and ``metal_bit0_low``
 fail, in 29 s of wall time for the three targets.
 
+Resets against the take, with cell delays
+-----------------------------------------
+
+The bench and the port trace simulate without delays, so they cannot show a
+reset pin that changes inside the logic's delay before an edge. ``make
+reset-take`` does that for the case that matters most, an AXI reset that falls
+just before the ``clk`` edge that takes a pending start. It synthesizes the
+RTL with the flow's script, writes an SDF at SS with OpenSTA and gives every
+instance of the netlist its delays on the kit's cell models in Icarus. The
+clocks are ideal and the SRAM models have no delay.
+
+Each trial writes a new ``COLS``, ``BATCH``, two row scales and two vector
+scales, then ``START``, and lets ``axi_rst_n`` fall a set time before the take
+edge, from 120 to 280 ps in 2 ps steps (81 trials). At mid-cycle after the edge
+it reads ``busy``, ``done``, ``job_start``, the acknowledge and the 328
+parameter flops behind the take's clock gate, and after the reset it reads
+``STATUS``, counts ``r_last`` beats and checks that a later ``START`` runs. A
+trial passes only if the start was taken by all of them or by none, with the
+parameters all new or all old. On the current RTL all 81 trials take the
+start. ``make test-reset-take`` runs the same trials on the RTL from before
+the reset registers (a reverse patch in ``tests/cases``) and passes only if
+trials split. There 24 of 81 split, between 182 and 228 ps. In most of them
+``busy`` was set without ``job_start``, so the engine hung with ``BUSY`` set and
+refused every later start. Both targets run in CI, in 3 min 43 s together.
+
 Known weaknesses and unchecked cases
 ------------------------------------
 
+* Reset pins that change near an edge are simulated with delays only for
+  ``axi_rst_n`` against the take of a start. A core reset near the take, and
+  either reset near a stream beat or an AXI transfer, are argued in
+  *Barwon-GEMV specification*, section Resets, and not simulated.
 * A reset that meets the start handshake may run the job once or not at all
   (*Barwon-GEMV interface*, section Resets). The bench accepts both and fails only
   a job that runs in part or twice, so it cannot tell a block that always drops
