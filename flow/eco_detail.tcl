@@ -67,6 +67,15 @@ foreach y [$grid getGridY] { dict set lines_y $y 1 }
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 set cut_nets 0
+
+# The metal fix must leave the upper layers as the base has them (HOLD_LAYERS), so a cut net with a
+# wire there keeps it. Should the router then stop on one of its pins, eco_detail.sh releases it.
+set held_layers [expr {[info exists ::env(HOLD_LAYERS)] ? $::env(HOLD_LAYERS) : ""}]
+foreach layer $held_layers {
+  if {[[ord::get_db_tech] findLayer $layer] eq "NULL"} { error "eco_detail: no layer $layer to hold" }
+}
+set held_nets 0
+set cut_names {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
 
@@ -117,12 +126,26 @@ foreach net [$block getNets] {
       if {$box_layer eq $layer && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set cut 1 }
     }
   }
+  if {$cut && [llength $held_layers]} {
+    foreach end $ends {
+      if {[lindex $end 0] in $held_layers} {
+        set cut 0
+        incr held_nets
+        break
+      }
+    }
+  }
   if {$cut} {
     odb::dbWire_destroy [$net getWire]
+    lappend cut_names [$net getName]
     incr cut_nets
   }
 }
+set file [open $stem.cut_nets.txt w]
+foreach name $cut_names { puts $file $name }
+close $file
 puts "eco_detail: $cut_nets nets released for a wire cut on one of their pins"
+if {[llength $held_layers]} { puts "eco_detail: $held_nets cut nets kept for their wires on $held_layers" }
 
 # The base's access points go, since the router's write-back of new ones crashed on them once
 # instances had been removed (pause-3)

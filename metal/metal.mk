@@ -55,12 +55,13 @@ $(METAL_BUILD)/place.odb: $(METAL_BUILD)/place.digest $(BUILD)/final.spef | $(ME
 
 metal-place: $(METAL_BUILD)/place.odb
 
-# The detailed router over the whole block, as for the pause ECO
+# The detailed router over the whole block, as for the pause ECO, but M6 and M7 are held: a net cut
+# on a pin keeps its wire if it has metal there
 $(METAL_BUILD)/route.digest: $(METAL_BUILD)/place.digest flow/eco_detail.tcl flow/eco_detail.sh FORCE
-	$(call digest)
+	$(call digest,<(echo HOLD_LAYERS M6 M7))
 
 $(METAL_BUILD)/route.odb: $(METAL_BUILD)/route.digest $(METAL_BUILD)/place.odb
-	$(METAL_ENV) OPENROAD="$(OPENROAD)" flow/eco_detail.sh $(METAL_BUILD)
+	$(METAL_ENV) HOLD_LAYERS="M6 M7" OPENROAD="$(OPENROAD)" flow/eco_detail.sh $(METAL_BUILD)
 
 metal-route: $(METAL_BUILD)/route.odb
 
@@ -85,7 +86,8 @@ $(METAL_BUILD)/final.spef: $(METAL_BUILD)/reports/final.summary.txt
 
 # Layers whose wiring differs from the base's
 $(METAL_REPORTS)/layers.txt: $(METAL_BUILD)/final.odb $(BUILD)/final.odb scripts/metal_layers.py
-	python3 scripts/metal_layers.py $(BUILD)/final.def $(METAL_BUILD)/final.def --report $@.new
+	python3 scripts/metal_layers.py $(BUILD)/final.def $(METAL_BUILD)/final.def --report $@.new --held M6 M7 \
+	  --group fix=$(METAL_REPORTS)/metal_fix.nets.txt --group cut=$(METAL_REPORTS)/eco_detail.cut_nets.txt
 	mv $@.new $@
 
 metal-layers: $(METAL_REPORTS)/layers.txt

@@ -90,7 +90,20 @@ def main():
     parser.add_argument("start", help="DEF of the start")
     parser.add_argument("fix", help="DEF of the fix")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--held", nargs="*", default=[], help="layers whose changed nets are listed")
+    parser.add_argument("--group", action="append", default=[], metavar="NAME=FILE",
+                        help="a list of nets by which the listed nets are sorted")
     args = parser.parse_args()
+    groups = []
+    try:
+        for entry in args.group:
+            name, _, path = entry.partition("=")
+            if not path:
+                raise ValueError("group %s has no file" % entry)
+            groups.append((name, set(line.strip() for line in open(path) if line.strip())))
+    except (OSError, ValueError) as error:
+        print("LAYERS FAIL %s" % error)
+        return 1
     try:
         start = routes(args.start)
         fix = routes(args.fix)
@@ -112,6 +125,14 @@ def main():
         for name in order:
             removed, added, nets = layers[name]
             report.write("%s %d %d %d\n" % (name, removed, added, len(nets)))
+        held = set()
+        for name in args.held:
+            held |= layers.get(name, [0, 0, set()])[2]
+        if args.held:
+            report.write("# nets changed on %s, with the first group that lists each\n" % " ".join(args.held))
+            for net in sorted(held):
+                group = next((name for name, members in groups if net in members), "other")
+                report.write("held %s %s\n" % (net, group))
     changed = " ".join(order) if order else "none"
     print("layers: %d nets in the start, %d in the fix; layers that differ: %s" % (len(start), len(fix), changed))
     return 0
