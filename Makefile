@@ -11,7 +11,7 @@ LOGS := $(BUILD)/logs
 OPENROAD := openroad -no_init -exit
 RTL := $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*.sv; fi)
 
-.PHONY: all synth synth-units floorplan global_place place cts global_route route eco final signoff ci ci-function ci-early ci-flow check-floorplan test-floorplan-check test-ci-checks clean FORCE
+.PHONY: all synth synth-units floorplan global_place place cts global_route route eco fix final signoff ci ci-function ci-early ci-flow check-floorplan test-floorplan-check test-ci-checks clean FORCE
 all: place
 
 # Each stage reruns when the digest of its inputs changes. The digest file is replaced only then,
@@ -161,11 +161,25 @@ $(BUILD)/eco.odb: $(BUILD)/eco.digest $(BUILD)/route.odb
 
 eco: $(BUILD)/eco.odb
 
-# Filler, the final database, DEF and GDS
-$(BUILD)/final.digest: $(BUILD)/eco.digest flow/final.tcl flow/stream_gds.py FORCE
+# Closing ECO on the routed base, on its extracted wires: a buffer halfway along a wire whose far pin
+# is over the slew limit, and no clock slew buffer late in front of port registers alone. The
+# detailed router then runs over the whole block, as for the revisions.
+$(BUILD)/fix.digest: $(BUILD)/eco.digest flow/base_fix.tcl flow/eco_route.tcl flow/eco_detail.tcl flow/eco_detail.sh FORCE
 	$(call digest)
 
-$(BUILD)/final.odb: $(BUILD)/final.digest $(BUILD)/eco.odb
+$(BUILD)/fix/route.odb: $(BUILD)/fix.digest $(BUILD)/eco.odb
+	@mkdir -p $(BUILD)/fix/logs
+	$(OPENROAD) flow/base_fix.tcl > $(BUILD)/fix/logs/base_fix.log
+	@grep "^base_fix:" $(BUILD)/fix/logs/base_fix.log
+	BUILD=$(BUILD)/fix OPENROAD="$(OPENROAD)" flow/eco_detail.sh $(BUILD)/fix
+
+fix: $(BUILD)/fix/route.odb
+
+# Filler, the final database, DEF and GDS
+$(BUILD)/final.digest: $(BUILD)/fix.digest flow/final.tcl flow/stream_gds.py FORCE
+	$(call digest)
+
+$(BUILD)/final.odb: $(BUILD)/final.digest $(BUILD)/fix/route.odb
 	$(OPENROAD) flow/final.tcl > $(LOGS)/final.log
 
 $(BUILD)/final.gds: $(BUILD)/final.odb

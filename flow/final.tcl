@@ -1,6 +1,6 @@
 # Filler, supplies and the final database and DEF
 source flow/setup.tcl
-read_db $build/eco.odb
+read_db $build/fix/route.odb
 source flow/rc.tcl
 
 # The selector loop's ECO square was hard while the base was placed. Soft, it takes filler like the
