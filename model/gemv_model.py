@@ -373,8 +373,7 @@ class GemvModel:
 
         if axi_edge:
             self._axi_edge(inputs, core_view, axi_port_reset, axi_logic_reset)
-        self._core_edge(inputs, axi_view, core_port_reset, core_logic_reset,
-                        axi_port_reset or axi_logic_reset)
+        self._core_edge(inputs, axi_view, core_port_reset, core_logic_reset, axi_logic_reset)
 
         self.core_delayed = core_port_reset
         self.core_sync = [inputs["rst_n"], self.core_sync[0]]

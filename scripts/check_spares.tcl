@@ -177,6 +177,7 @@ if {$chain_count == 0} { fail "the block has no scan_in ports" }
 set usage [dict create]
 set whole_boxes {}
 set regfile_clusters 0
+set regfile_axi_clusters 0
 dict for {index cells} $clusters {
   set prefix [format spare.c%s $index]
 
@@ -209,9 +210,19 @@ dict for {index cells} $clusters {
     set y [expr {($bottom + $top) / 2.0}]
     set in_region [expr {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2}]
   }
+  # Two clusters in the register file region carry the axi_clk flops. Legalization can move a
+  # third one's center into the region, and that one need not.
   if {$in_region} {
     incr regfile_clusters
-    set wanted [concat $wanted $regfile_cells]
+    set axi_flops 0
+    foreach {cell kind} $regfile_cells {
+      if {[dict exists $cells $cell] && [base_cell [[dict get $cells $cell] getMaster]] eq $kind} { incr axi_flops }
+    }
+    if {$axi_flops == [llength $regfile_cells] / 2} {
+      incr regfile_axi_clusters
+    } elseif {$axi_flops > 0} {
+      fail "$prefix holds $axi_flops of flop_axi_0 and flop_axi_1 (SDFHx1), not both"
+    }
   }
   foreach {cell kind} $wanted {
     if {![dict exists $cells $cell]} {
@@ -313,6 +324,9 @@ dict for {index cells} $clusters {
   }
 }
 if {[llength $region] && $regfile_clusters == 0} { fail "no cluster has its center in the register file region" }
+if {[llength $region] && $regfile_axi_clusters < 2} {
+  fail "$regfile_axi_clusters clusters in the register file region hold flop_axi_0 and flop_axi_1 (SDFHx1), at least 2 must"
+}
 
 # Row sites against whole clusters. Coordinates are doubled, so that site centers are integers.
 # Each row is first covered by the reach of its clusters, doubled until the whole row is, so the
@@ -483,7 +497,7 @@ puts "spares: used/free by master: [join $mix {, }]"
 puts "spares: [llength [dict keys $whole_boxes]] of [dict size $clusters] clusters whole (full mix, within $cluster_um um, placed)"
 if {[llength $region]} {
   lassign $region x1 y1 x2 y2
-  puts "spares: register file region ([um $x1] [um $y1]) to ([um $x2] [um $y2]) um, clusters centered in it: $regfile_clusters"
+  puts "spares: register file region ([um $x1] [um $y1]) to ([um $x2] [um $y2]) um, clusters centered in it: $regfile_clusters, with the axi_clk flops: $regfile_axi_clusters"
 }
 puts "spares: $chain_count scan chains followed, [dict size $chain_of] flops on them"
 if {$worst2 >= 0} {

@@ -270,6 +270,7 @@ test-spare-check: $(SPARES_BAD_BASE)
 	$(call spare_case,spare_input_off_tie,not on a tie of)
 	$(call spare_case,spare_touch_cleared,is not dont_touch)
 	$(call spare_case,spare_no_region,no spare_regfile_region property)
+	$(call spare_case,spare_axi_flops_removed,at least 2 must)
 
 # AXI reset falling inside the take logic's delay before the clk edge that takes a start, on the
 # synthesized netlist with the cell delays of an SS SDF. test-reset-take runs it on the RTL from

@@ -49,6 +49,14 @@ module reset_x_tb;
     logic [31:0] value;
     int          waited;
 
+    // Power-up: the reset pins come up unknown and are then driven low. The synchronizers clear
+    // on that edge, as their flops do on the level in the netlists.
+    rst_n = 1'bx;
+    axi_rst_n = 1'bx;
+    #1;
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+
     // Both resets at their minimum length, 2 cycles of their own clock, from power-up
     repeat (2) @(posedge clk);
     #100 rst_n = 1'b1;
