@@ -529,11 +529,12 @@ stitch and the trees, in clusters of four rows by 3.6 µm. Clusters stand on a
 blockage or ECO square, and more are added until every row site lies within
 22 µm of a cluster. The rule is 25 µm, and the 3 µm between them is left for
 legalization. The register file's region (the middle 90% of its cells in each
-direction) holds at least two clusters. In run ``spare-1`` that gave 41
-clusters and 660 cells with 84.0 µm² of cell area, 1.54% of the 42,940 placed
-cells at placement and 1.45% of the 45,631 in the final database. The
-farthest row site is 21.9 µm from a cluster, in the hard-blocked gap beside
-bank W0.
+direction) holds at least two clusters, and two of them carry the ``axi_clk``
+flops. Legalization may move the center of a third cluster into the region,
+and that one carries none. In run ``spare-2`` that gave 41 clusters and 660
+cells with 84.0 µm² of cell area, 1.44% of the 45,919 cells in the final
+database (fill, taps and decaps not counted). The farthest row site is
+21.9 µm from a cluster, in the hard-blocked gap beside bank W0.
 
 A cluster holds the cells below. The mix follows the netlist's own use counts
 (``release-3``): AO21, XNOR2, buffers, inverters, NAND2 and NOR2 are the most
@@ -575,7 +576,7 @@ mends hold on a new path from a port.
      - 2
      - 7,890 scan flops
    * - ``SDFHx1`` on ``axi_clk``
-     - 2, in the register file's region
+     - 2, in each of two clusters in the register file's region
      -
    * - ``TIEHIx1``, ``TIELOx1``
      - 1 each

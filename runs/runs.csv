@@ -130,3 +130,8 @@ ci-15,ci,,,,,,,,".ci/run on a clean clone of e7285e0 with an empty HOME: exit 0 
 ci-16,ci,,,,,,,,".ci/run on a clean clone of 191a41e with an empty HOME: exit 0 in 9 min 44 s"
 metal-3 (placement only),metal,,,,,,,,"working build at 267e513: metal-place with the patch that matches only driven nets: the clear reads net12142 and net14179 behind the port buffers, 4 spare delay cells in front of 4 endpoints; on the base SPEF the endpoints have at least +152.6 ps setup at SS and +15.0 ps hold at FF; not routed"
 mutproof-11,mutants,,,,,,,,"working tree on 7a2c6bd's RTL (reset registers): signoff --only mutants on the base, metal and stepping copies left 3, 107 (the crossbar mutant, 105 in earlier draws) and 12 on the base, 3 and 107 on the other two; make mutant-proofs (3, 107, 12), mutant-proofs-metal (3, 107, metal_20) and test-mutant-proofs (22, 4, metal_bit0_low fail) pass, 29 s"
+spare-2,final,17.8,0.0,3.9,0,0,7105.6,45907,"clean clone of 7a2c6bd (registered resets), empty build and HOME: make final from synthesis in 97 min; 37,168 synthesized cells; 1,347 + 121 hold buffers; global route +21.0 ps setup, +8.1 ps hold at FF, no overflow; detailed routing 59 min to 0 markers; swaps from -0.76 ps (350, 323 SLVT); selector loop 81.8 ps"
+signoff-18,signoff,17.8,0.0,4.0,,0,7105.6,45907,"signoff run --record on spare-2: SIGNOFF FAIL, 26 checks pass (size with the 48,000-cell limit among them); electrical fails on slew at _57968_/A (329.3 ps, limit 320) and clocks on port skew (act_write_data[12] 61.9 ps at SS and 49.8 ps at TT after the mean, limit 45.5 ps); own checks fail on the port trace, reset-x-rtl and spares-final, each corrected in the checks (6f3a430)"
+ci-17,ci,,,,,,,,".ci/run on a clean clone of 6f3a430 with an empty HOME: exit 0 in 11 min 42 s, a detailed route running beside it (reset-take and test-reset-take now in make ci)"
+basefix-1,final,17.3,0.0,3.7,,0,7105.5,45907,"same clone at 6f3a430: the closing ECO on spare-2's swapped database (a BUFx4f halfway along _57968_'s wire, clock_slew_buffer12828 taken out), 79 cut nets released, detailed routing 35 min to 0 markers; selector loop 81.8 ps"
+signoff-19,signoff,17.3,0.0,3.7,,0,7105.5,45907,"signoff run --record on basefix-1 in the clean clone at 6f3a430, locked limits beside it: SIGNOFF PASS, 28 checks (size with the 48,000-cell limit, electrical, clocks among them); port skew 39.4 ps, clock-pin slew 52.5 ps, IR 2.74%, power 112.20 mW (93.61 mW macros); mutants 93.3% and 95.0%; own checks, port trace and mutant proofs pass"

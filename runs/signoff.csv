@@ -1,19 +1,19 @@
 name,figure,value
 gemv_engine,bench_dense_tile_cycles,288
 gemv_engine,bench_sparse_tile_cycles,172
-gemv_engine,cell_area_um2,6971.24
+gemv_engine,cell_area_um2,7105.49
 gemv_engine,core_area_um2,43401
 gemv_engine,die_area_um2,44324.2
-gemv_engine,excepted_endpoints,56
+gemv_engine,excepted_endpoints,24
 gemv_engine,exceptions,6
-gemv_engine,hold_slack_ns,0.006155
+gemv_engine,hold_slack_ns,0.003748
 gemv_engine,max_delays_ns,5.909
 gemv_engine,period_ns,0.909
-gemv_engine,power_mw,111.839
-gemv_engine,setup_slack_ns,0.017093
-gemv_engine,synth_cells,37098
-gemv_engine,timed_endpoints,37820
-gemv_engine,wire_length_um,749768
+gemv_engine,power_mw,112.198
+gemv_engine,setup_slack_ns,0.017272
+gemv_engine,synth_cells,37168
+gemv_engine,timed_endpoints,37992
+gemv_engine,wire_length_um,750131
 gemv_engine_eco,bench_dense_tile_cycles,288
 gemv_engine_eco,bench_sparse_tile_cycles,172
 gemv_engine_eco,cell_area_um2,6981.94
