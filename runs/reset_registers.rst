@@ -124,7 +124,7 @@ setup at SS                        +17.8 ps          +17.3 ps
 hold at SS, FF                     +19.0, +3.9 ps    +19.2, +3.7 ps
 worst slew, limit 320 ps           329.3 ps          under 320 ps
 port skew at SS, limit 45.5 ps     61.9 ps           39.4 ps
-clock-pin slew at TT               52.5 ps           52.5 ps
+clock-pin slew at TT               (not kept)        52.5 ps
 sign-off                           FAIL (2 checks)   PASS (28 checks)
 =================================  ================  =====================
 
