@@ -255,3 +255,45 @@ does.
 clear now reads the two port buffers' outputs, takes one delay cell instead of
 two, and four delay cells go in all. On the base's SPEF its endpoints read at
 least +152.6 ps of setup at SS and +15.0 ps of hold at FF. It was not routed.
+
+The metal fix on the registered resets
+--------------------------------------
+
+``metal-4`` is ``make metal-final`` in the clean clone at 6f3a430, on
+``basefix-1``'s final database, and the second attempt at holding M6 and M7:
+a net that the router would split on a pin now keeps its wire if it has metal
+on M6 or M7 (1990474). A test on the base's global-route database had shown
+that the global router's ECO round is not the cause, since 40 nets with M6 or
+M7 guides, made dirty by a removed pin, came back on M1 to M5 alone.
+
+::
+
+   copied gates: 9, mapped onto 18 spare gates
+   spares used: 2 AOI21x1_ASAP7_75t_L, 5 INVx1_ASAP7_75t_L, 7 NAND2x1_ASAP7_75t_L, 3 NOR2x1_ASAP7_75t_L, 1 OAI21x1_ASAP7_75t_L, 3 SDFHx1_ASAP7_75t_L
+   metal: 5 spare delay cells in front of endpoints for hold
+   eco_detail: 36 nets released for a wire cut on one of their pins
+   eco_detail: 33 cut nets kept for their wires on M6 M7
+   eco_detail: 0 router markers, 0 nets of two or more pins without a wire
+
+The router took 35 minutes, with no stop on a kept net's pin. On the fix's
+extracted SPEF its five endpoints have at least +102.4 ps of setup and
++44.3 ps of hold, each at its worst corner, and the block reads setup
++17.3 ps at SS and hold +19.0 ps at SS and +3.6 ps at FF.
+
+=========  ===================  ===================
+layer      ``metal-2``, nets    ``metal-4``, nets
+=========  ===================  ===================
+M5         137 (``metal-1``)    48
+V5         35 (``metal-1``)     9
+M6         34                   9
+V6         12 (``metal-1``)     0
+M7         11                   0
+=========  ===================  ===================
+
+M7 and V6 are now as in the base, but M6 still differs on 9 nets, so the
+second attempt missed as well. ``make metal-layers`` sorts them: 7 are nets
+of the fix (``_00692_``, ``_01775_``, ``_10185_``, ``metal_01``, ``metal_03``,
+``metal_07`` and ``metal_o_0``), and 2 are neighbours that the router moved
+(``_00967_`` and the clock net ``clknet_0__33948_``). The third attempt would
+keep the fix's own nets below M6 in detailed routing; it was not run, because
+the stepping is built on this database.
