@@ -340,13 +340,32 @@ def main():
     flop_state = {qn_of(key): MASK ^ state[key] for key in chosen_flops}
     refresh(flop_state)
 
+    # A match stands for a register, a port, a tie or an SRAM output, seen through buffers and delay
+    # cells. Two random states cannot tell every logic net from one that differs on a rare input:
+    # in metal-4 the read of STATUS bit 12 took two address-decode nets that matched on both states
+    # and differ on about one pattern in ten thousand, and sign-off's rtl check failed on
+    # s_axi_rdata[12]. A register or port is the same net in both netlists, so a cone copied down to
+    # them is exact.
+    def is_source(net):
+        for _ in range(64):
+            driver = base.driver.get(net)
+            if driver is None:
+                return True
+            master, pins = base.cells[driver[0]]
+            if master.startswith(SEQUENTIAL) or master.startswith(("TIEHI", "TIELO")):
+                return True
+            if not master.startswith(PASS_THROUGH):
+                return False
+            net = pins["A"]
+        return False
+
     # A signature that is nearly constant also fits nets of another function, so such nets are copied
     def find_net(signature):
         ones = bin(signature).count("1")
         if ones < WIDTH // 50 or ones > WIDTH - WIDTH // 50:
             return None
         found = [net for net, candidate in signatures.items() if candidate == signature]
-        found = [net for net in found if not net.startswith("1'b") and net in base.driver]
+        found = [net for net in found if not net.startswith("1'b") and net in base.driver and is_source(net)]
         if not found:
             return None
         return min(found, key=lambda net: (depth(net), net))
