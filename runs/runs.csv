@@ -136,3 +136,5 @@ ci-17,ci,,,,,,,,".ci/run on a clean clone of 6f3a430 with an empty HOME: exit 0 
 basefix-1,final,17.3,0.0,3.7,,0,7105.5,45907,"same clone at 6f3a430: the closing ECO on spare-2's swapped database (a BUFx4f halfway along _57968_'s wire, clock_slew_buffer12828 taken out), 79 cut nets released, detailed routing 35 min to 0 markers; selector loop 81.8 ps"
 signoff-19,signoff,17.3,0.0,3.7,,0,7105.5,45907,"signoff run --record on basefix-1 in the clean clone at 6f3a430, locked limits beside it: SIGNOFF PASS, 28 checks (size with the 48,000-cell limit, electrical, clocks among them); port skew 39.4 ps, clock-pin slew 52.5 ps, IR 2.74%, power 112.20 mW (93.61 mW macros); mutants 93.3% and 95.0%; own checks, port trace and mutant proofs pass"
 metal-4,metal,17.3,0.0,3.6,,0,,,"clean clone at 6f3a430: make metal-final on basefix-1 with M6 and M7 held for cut nets (36 cut nets released, 33 kept); 18 spare gates, 3 spare flops and 5 spare delay cells, 0 cells added, removed, moved or resized; detailed routing 35 min to 0 markers; fix's endpoints at least +102.4 ps setup and +44.3 ps hold on extracted wires; M6 differs on 9 nets (7 of the fix, 2 neighbours), V6 and M7 as in the base"
+signoff-20,signoff,17.3,0.0,3.7,,0,7105.5,45907,"signoff run --release on basefix-1 in the clean clone, with signoff-19's record: SIGNOFF PASS, 29 checks (lock and record included)"
+signoff-21,signoff,17.3,0.0,3.7,,0,7105.5,45907,"signoff run --record on metal-4: SIGNOFF FAIL, 27 checks pass (frozen with base_layers, clock_tree, pins, pin_order and outline; lvs, drc, slack, gatesim, mutants among them); equiv and rtl fail on one register, s_axi_rdata[12], whose patched read of STATUS bit 12 took two address-decode nets that two random draws could not tell from the right ones (ebca57b matches registers and ports only); the record rows of this run were not kept"
