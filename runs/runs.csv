@@ -138,3 +138,4 @@ signoff-19,signoff,17.3,0.0,3.7,,0,7105.5,45907,"signoff run --record on basefix
 metal-4,metal,17.3,0.0,3.6,,0,,,"clean clone at 6f3a430: make metal-final on basefix-1 with M6 and M7 held for cut nets (36 cut nets released, 33 kept); 18 spare gates, 3 spare flops and 5 spare delay cells, 0 cells added, removed, moved or resized; detailed routing 35 min to 0 markers; fix's endpoints at least +102.4 ps setup and +44.3 ps hold on extracted wires; M6 differs on 9 nets (7 of the fix, 2 neighbours), V6 and M7 as in the base"
 signoff-20,signoff,17.3,0.0,3.7,,0,7105.5,45907,"signoff run --release on basefix-1 in the clean clone, with signoff-19's record: SIGNOFF PASS, 29 checks (lock and record included)"
 signoff-21,signoff,17.3,0.0,3.7,,0,7105.5,45907,"signoff run --record on metal-4: SIGNOFF FAIL, 27 checks pass (frozen with base_layers, clock_tree, pins, pin_order and outline; lvs, drc, slack, gatesim, mutants among them); equiv and rtl fail on one register, s_axi_rdata[12], whose patched read of STATUS bit 12 took two address-decode nets that two random draws could not tell from the right ones (ebca57b matches registers and ports only); the record rows of this run were not kept"
+handoff-7,handoff,,,,,,,,"clean clone at ebca57b: make handoff-views LEVEL=gemv_engine on basefix-1, make handoff-doc RUN=handoff-7 HANDOFF_LEVELS=gemv_engine, then handoff-views again: HANDOFF PASS, 585 signal pins agree in LEF, pin order, netlist and 3 Liberty views; r_valid clock-to-output SS 511.0, TT 389.1, FF 319.5 ps; port figures at most 68.7 ps setup (s_axi_wdata[5]) and 179.5 ps hold (w_ready) at SS; the metal fix's and the stepping's views not built"
