@@ -340,12 +340,31 @@ def main():
     flop_state = {qn_of(key): MASK ^ state[key] for key in chosen_flops}
     refresh(flop_state)
 
-    # A match stands for a register, a port, a tie or an SRAM output, seen through buffers and delay
-    # cells. Two random states cannot tell every logic net from one that differs on a rare input:
-    # in metal-4 the read of STATUS bit 12 took two address-decode nets that matched on both states
-    # and differ on about one pattern in ten thousand, and sign-off's rtl check failed on
-    # s_axi_rdata[12]. A register or port is the same net in both netlists, so a cone copied down to
-    # them is exact.
+    # A match that stands for a register, a port, a tie or an SRAM output, seen through buffers and
+    # delay cells, is the same net in both netlists. Any other base net must also match on eight more
+    # draws that the search does not see. In metal-4 the read of STATUS bit 12 took two
+    # address-decode nets that matched on the search's state and differ on about one pattern in ten
+    # thousand, and sign-off's rtl check failed on s_axi_rdata[12]. Copying every cone down to
+    # registers and ports instead (metal-5) chained weak spare gates across five clusters, and the
+    # clear missed setup by 142.5 ps.
+    checks = []
+    for seed in range(args.seed + 100, args.seed + 108):
+        check_state, check_sources, check_patched, _, _ = draw(seed)
+        check_sources = dict(check_sources)
+        check_sources.update({qn_of(key): MASK ^ check_state[key] for key in chosen_flops})
+        checks.append((check_patched, base.simulate(check_sources)))
+
+    def holds_on_checks(candidate, net, inverted):
+        for check_patched, check_base in checks:
+            try:
+                wanted = check_patched(net)
+                got = check_base(candidate)
+            except PatchError:
+                return False
+            if (MASK ^ got if inverted else got) != wanted:
+                return False
+        return True
+
     def is_source(net):
         for _ in range(64):
             driver = base.driver.get(net)
@@ -360,12 +379,14 @@ def main():
         return False
 
     # A signature that is nearly constant also fits nets of another function, so such nets are copied
-    def find_net(signature):
+    def find_net(signature, wanted=None, inverted=False):
         ones = bin(signature).count("1")
         if ones < WIDTH // 50 or ones > WIDTH - WIDTH // 50:
             return None
         found = [net for net, candidate in signatures.items() if candidate == signature]
-        found = [net for net in found if not net.startswith("1'b") and net in base.driver and is_source(net)]
+        found = [net for net in found if not net.startswith("1'b") and net in base.driver]
+        found = [net for net in found
+                 if is_source(net) or (wanted is not None and holds_on_checks(net, wanted, inverted))]
         if not found:
             return None
         return min(found, key=lambda net: (depth(net), net))
@@ -383,11 +404,11 @@ def main():
         if net in copied:
             return copied[net]
         signature = patched_value(net)
-        found = find_net(signature)
+        found = find_net(signature, net)
         if found is not None:
             copied[net] = ("base", found)
             return copied[net]
-        inverse = find_net(MASK ^ signature)
+        inverse = find_net(MASK ^ signature, net, True)
         if inverse is not None:
             output = fresh()
             gates.append((output, "!A", {"A": ("base", inverse)}))
@@ -413,9 +434,9 @@ def main():
         if net in costs:
             return costs[net]
         signature = patched_value(net)
-        if find_net(signature) is not None:
+        if find_net(signature, net) is not None:
             cost = 0
-        elif find_net(MASK ^ signature) is not None:
+        elif find_net(MASK ^ signature, net, True) is not None:
             cost = 1
         elif depth_left == 0 or net not in patched.driver:
             cost = 1000
@@ -476,11 +497,11 @@ def main():
                         continue
                     wanted = target & mask
                     matches = [other for other, signature in signatures.items()
-                               if (signature & mask) == wanted and other in base.driver]
+                               if (signature & mask) == wanted and other in base.driver and is_source(other)]
                     flipped = False
                     if not matches:
                         matches = [other for other, signature in signatures.items()
-                                   if ((MASK ^ signature) & mask) == wanted and other in base.driver]
+                                   if ((MASK ^ signature) & mask) == wanted and other in base.driver and is_source(other)]
                         flipped = True
                         cost += 1
                     if matches and (best is None or cost < best[0]):
@@ -505,7 +526,7 @@ def main():
     outputs_wanted = {}
     for key in added:
         data = patched.cells[patched_registers[key]][1]["D"]
-        found = find_net(patched_value(data))
+        found = find_net(patched_value(data), data)
         whole = copy_cost(data)
         if found is not None:
             outputs_wanted[key] = ("base", found)
