@@ -297,3 +297,33 @@ of the fix (``_00692_``, ``_01775_``, ``_10185_``, ``metal_01``, ``metal_03``,
 (``_00967_`` and the clock net ``clknet_0__33948_``). The third attempt would
 keep the fix's own nets below M6 in detailed routing; it was not run, because
 the stepping is built on this database.
+
+Sign-off of ``metal-4`` (``signoff-21``, ``--record``) ended in SIGNOFF FAIL
+with 27 checks passed, ``frozen`` among them. ``equiv`` and ``rtl`` failed on
+one register:
+
+::
+
+   fail registers: 1 of 8203 registers' next states differ from the RTL: s_axi_rdata[12]
+
+The patch reads STATUS bit 12 through the register's own next state and one
+more term, and it had built that term from two of the base's address-decode
+nets, ``_09503_`` and ``_13558_``. Both matched the wanted functions on the
+search's 4,096 patterns and on the second draw. Rerun on 24 draws, the same
+mapping mismatched on 7 of them, and on 3 of 4 draws of 32,768 patterns, since
+the search takes the cheapest of many near matches.
+
+``metal-5`` (ebca57b) copied every cone down to registers, ports, ties and
+SRAM outputs, which is exact. It took 89 spare gates, 77 of them for the read
+of bit 12, and routed with no marker, but the clear's address decode now ran
+through weak spares in five clusters (``spare.c21``, ``c30``, ``c26``, ``c22``
+and ``c29``, slews up to 317 ps), and setup at SS fell to -142.5 ps
+(``s_axi_awaddr[4]`` to ``axi_regfile.clear_held``, TNS -246.6 ps). It was
+not signed off.
+
+``metal-6`` (d851006) allows any driven base net again, but one that is not a
+source must also match on eight draws that the search never sees, and the
+gate-and-net pairs of new registers take sources only. The patch is back to
+18 spare gates and 3 spare flops, and the read of bit 12 takes ``_34016_``
+where ``metal-4`` took ``_09503_``. The result matched the patched netlist on
+24 draws before it was built.
