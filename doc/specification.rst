@@ -728,8 +728,11 @@ acts. The RTL change is ``metal/rtl.patch``, applied to a copy of the sources.
 simulates the routed base netlist and the patched netlist from the same random
 states, as the pause ECO's patch does, and copies the next-state cones of the
 new and changed registers down to base nets of the same simulated function. A
-changed register keeps its own cone and takes one gate more where the patched
-function is the old one with one more term. The copied logic is then mapped
+base net that is not a register, port, tie or SRAM output must also match on
+eight draws that the search does not see, since a decode net can differ from
+the wanted one on a rare address alone. A changed register keeps its own cone
+and takes one gate more where the patched function is the old one with one
+more term. The copied logic is then mapped
 by ABC onto the spares' gate types, and each gate and flop takes the nearest
 free spare of its type. The read gate of ``REVISION`` bit 0 moves to its
 tie-high. The result must match the patched netlist on every register and
