@@ -140,3 +140,5 @@ signoff-20,signoff,17.3,0.0,3.7,,0,7105.5,45907,"signoff run --release on basefi
 signoff-21,signoff,17.3,0.0,3.7,,0,7105.5,45907,"signoff run --record on metal-4: SIGNOFF FAIL, 27 checks pass (frozen with base_layers, clock_tree, pins, pin_order and outline; lvs, drc, slack, gatesim, mutants among them); equiv and rtl fail on one register, s_axi_rdata[12], whose patched read of STATUS bit 12 took two address-decode nets that two random draws could not tell from the right ones (ebca57b matches registers and ports only); the record rows of this run were not kept"
 handoff-7,handoff,,,,,,,,"clean clone at ebca57b: make handoff-views LEVEL=gemv_engine on basefix-1, make handoff-doc RUN=handoff-7 HANDOFF_LEVELS=gemv_engine, then handoff-views again: HANDOFF PASS, 585 signal pins agree in LEF, pin order, netlist and 3 Liberty views; r_valid clock-to-output SS 511.0, TT 389.1, FF 319.5 ps; port figures at most 68.7 ps setup (s_axi_wdata[5]) and 179.5 ps hold (w_ready) at SS; the metal fix's and the stepping's views not built"
 metal-5,metal,-142.5,-246.6,3.9,,0,,,"clean clone at ebca57b: metal patch with cones copied down to registers and ports only; 89 spare gates (77 for s_axi_rdata[12]) and 3 spare flops; detailed routing to 0 markers; setup -142.5 ps at SS from s_axi_awaddr[4] through spares in five clusters into axi_regfile.clear_held; not signed off"
+ci-18,ci,,,,,,,,".ci/run on a clean clone of a193f4f with an empty HOME: exit 0 in 13 min 4 s, a detailed route running beside it"
+size-1,signoff,,,,,,,,"signoff run --only size on the stepping's synthesized netlist in the clean clone (limit 48,000 planned cells): PASS, 37,139 cells"
