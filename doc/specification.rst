@@ -748,8 +748,8 @@ copy nearest its source, never to an input port's own net, and the new paths
 are timed on the base's extracted SPEF, where the new nets count as wires of
 no length, so that hold errs on the safe side. An endpoint under 12 ps of
 hold at FF takes the nearest free spare delay cell in front of its D. In run
-``metal-4`` five delay cells went in front of five endpoints, and the fix's
-own paths have at least +102.4 ps of setup and +44.3 ps of hold on extracted
+``metal-6`` five delay cells went in front of five endpoints, and the fix's
+own paths have at least +102.3 ps of setup and +44.3 ps of hold on extracted
 wires, each at its worst corner.
 
 Pause ECO

@@ -142,3 +142,5 @@ handoff-7,handoff,,,,,,,,"clean clone at ebca57b: make handoff-views LEVEL=gemv_
 metal-5,metal,-142.5,-246.6,3.9,,0,,,"clean clone at ebca57b: metal patch with cones copied down to registers and ports only; 89 spare gates (77 for s_axi_rdata[12]) and 3 spare flops; detailed routing to 0 markers; setup -142.5 ps at SS from s_axi_awaddr[4] through spares in five clusters into axi_regfile.clear_held; not signed off"
 ci-18,ci,,,,,,,,".ci/run on a clean clone of a193f4f with an empty HOME: exit 0 in 13 min 4 s, a detailed route running beside it"
 size-1,signoff,,,,,,,,"signoff run --only size on the stepping's synthesized netlist in the clean clone (limit 48,000 planned cells): PASS, 37,139 cells"
+metal-6,metal,17.3,0.0,3.6,,0,7105.5,45907,"clean clone at d851006: make metal-final on basefix-1; 18 spare gates, 3 spare flops, 5 spare delay cells, 0 cells added, removed, moved or resized; detailed routing 40 min to 0 markers; fix's endpoints at least +102.3 ps setup and +44.3 ps hold on extracted wires; M6 differs on 8 nets (6 of the fix), V6 and M7 as in the base"
+signoff-22,signoff,17.3,0.0,3.6,,0,7105.5,45907,"signoff run --record on metal-6: SIGNOFF PASS, 29 checks (frozen, equiv, rtl, size with 37,085 synthesized cells among them); port skew 39.5 ps, clock-pin slew 52.5 ps, IR 2.74%, power 112.20 mW; mutants 96.7% and 95.0%; metal own checks (REVISION 0x01), port trace of the metal copy (19,827 cycles, no difference) and mutant-proofs-metal pass"

@@ -30,3 +30,18 @@ gemv_engine_eco,setup_slack_ns,0.020354
 gemv_engine_eco,synth_cells,37071
 gemv_engine_eco,timed_endpoints,37832
 gemv_engine_eco,wire_length_um,750970
+gemv_engine_metal,bench_dense_tile_cycles,288
+gemv_engine_metal,bench_sparse_tile_cycles,172
+gemv_engine_metal,cell_area_um2,7105.49
+gemv_engine_metal,core_area_um2,43401
+gemv_engine_metal,die_area_um2,44324.2
+gemv_engine_metal,excepted_endpoints,24
+gemv_engine_metal,exceptions,6
+gemv_engine_metal,hold_slack_ns,0.003615
+gemv_engine_metal,max_delays_ns,5.909
+gemv_engine_metal,period_ns,0.909
+gemv_engine_metal,power_mw,112.198
+gemv_engine_metal,setup_slack_ns,0.017322
+gemv_engine_metal,synth_cells,37085
+gemv_engine_metal,timed_endpoints,37998
+gemv_engine_metal,wire_length_um,750751

@@ -327,3 +327,19 @@ gate-and-net pairs of new registers take sources only. The patch is back to
 18 spare gates and 3 spare flops, and the read of bit 12 takes ``_34016_``
 where ``metal-4`` took ``_09503_``. The result matched the patched netlist on
 24 draws before it was built.
+
+``metal-6`` routed in 40 minutes with no marker, again with no stop on a kept
+net's pin (36 cut nets released, 33 kept). The block reads setup +17.3 ps at
+SS and hold +19.0 ps at SS and +3.6 ps at FF, and the fix's five endpoints
+have at least +102.3 ps of setup and +44.3 ps of hold on extracted wires, each
+at its worst corner. Its sign-off with ``--record`` (``signoff-22``) gave
+SIGNOFF PASS with 29 checks, ``equiv``, ``rtl`` and ``frozen`` (base layers,
+clock tree, pins, pin order, outline) among them. The metal level's own
+checks, the port trace of its copy and its mutant proofs passed, and
+``REVISION`` reads 0x01 from the ties.
+
+M6 still differs on 8 nets, 6 of them the fix's own (``_01775_``,
+``_10185_``, ``metal_01``, ``metal_03``, ``metal_07``, ``metal_o_0``) and two
+neighbours (``_00967_`` and the clock net ``clknet_0__33948_``), and V6 and M7
+are as in the base, as in ``metal-4``. This is the second attempt's result on
+the final patch.
