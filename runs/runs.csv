@@ -144,3 +144,4 @@ ci-18,ci,,,,,,,,".ci/run on a clean clone of a193f4f with an empty HOME: exit 0 
 size-1,signoff,,,,,,,,"signoff run --only size on the stepping's synthesized netlist in the clean clone (limit 48,000 planned cells): PASS, 37,139 cells"
 metal-6,metal,17.3,0.0,3.6,,0,7105.5,45907,"clean clone at d851006: make metal-final on basefix-1; 18 spare gates, 3 spare flops, 5 spare delay cells, 0 cells added, removed, moved or resized; detailed routing 40 min to 0 markers; fix's endpoints at least +102.3 ps setup and +44.3 ps hold on extracted wires; M6 differs on 8 nets (6 of the fix), V6 and M7 as in the base"
 signoff-22,signoff,17.3,0.0,3.6,,0,7105.5,45907,"signoff run --record on metal-6: SIGNOFF PASS, 29 checks (frozen, equiv, rtl, size with 37,085 synthesized cells among them); port skew 39.5 ps, clock-pin slew 52.5 ps, IR 2.74%, power 112.20 mW; mutants 96.7% and 95.0%; metal own checks (REVISION 0x01), port trace of the metal copy (19,827 cycles, no difference) and mutant-proofs-metal pass"
+signoff-23,signoff,17.3,0.0,3.6,,0,7105.5,45907,"signoff run --release on metal-6 in the clean clone, with signoff-22's record: SIGNOFF PASS, 30 checks (lock and record included)"
