@@ -80,7 +80,11 @@ eco-repair: $(ECO_BUILD)/eco.odb
 $(ECO_BUILD)/final.digest: $(ECO_BUILD)/eco.digest flow/final.tcl flow/stream_gds.py FORCE
 	$(call digest)
 
+# The final stage reads the closing ECO's database, fix/route.odb. The base has a closing ECO after its
+# swaps; the stepping closes with its swaps, so its final stage reads the swapped database under that name.
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.digest $(ECO_BUILD)/eco.odb
+	mkdir -p $(ECO_BUILD)/fix
+	ln -sfn ../eco.odb $(ECO_BUILD)/fix/route.odb
 	$(ECO_ENV) $(OPENROAD) flow/final.tcl > $(ECO_LOGS)/final.log
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb
