@@ -491,13 +491,15 @@ def main():
         return base.cells[base_registers[key]][1]["QN"]
 
     # A signature that is nearly constant also fits nets of another function (an address decode is
-    # true for one address in 1,024), so such nets are copied rather than matched.
-    def find_net(signature):
+    # true for one address in 1,024), so such nets are copied rather than matched. A base net that
+    # matches the wanted net on the search's state must also match it on the checking draws below,
+    # which the search does not see.
+    def find_net(signature, wanted, inverted=False):
         ones = bin(signature).count("1")
         if ones < WIDTH // 50 or ones > WIDTH - WIDTH // 50:
             return None
         for net, candidate in signatures.items():
-            if candidate == signature:
+            if candidate == signature and holds_on_checks(net, wanted, inverted):
                 return net
         return None
 
@@ -556,6 +558,28 @@ def main():
 
     refresh_signatures({qn_of(key): MASK ^ state[key] for key in flop_names})
 
+    # Eight draws that the search does not see. One random state cannot tell every logic net from
+    # one that differs on a rare input: on metal-6 the copied cone of block_open took a base net that
+    # matched on the search's state and on the check's second one, and sign-off's equiv check failed
+    # on that register. The metal patch had failed the same way at s_axi_rdata[12] (metal-4).
+    checks = []
+    for seed in range(args.seed + 100, args.seed + 108):
+        check_state, check_sources, check_patched, _, _ = draw(seed)
+        check_sources = dict(check_sources)
+        check_sources.update({qn_of(key): MASK ^ check_state[key] for key in flop_names})
+        checks.append((check_patched, base.simulate(check_sources)))
+
+    def holds_on_checks(candidate, net, inverted):
+        for check_patched, check_base in checks:
+            try:
+                wanted = check_patched(net)
+                got = check_base(candidate)
+            except PatchError:
+                return False
+            if (MASK ^ got if inverted else got) != wanted:
+                return False
+        return True
+
     copied = {}
 
     # A base net that a copied cone reads is buffered once, so that the cone's gates load the base
@@ -577,11 +601,11 @@ def main():
         if net in copied:
             return copied[net]
         signature = patched_value(net)
-        found = find_net(signature)
+        found = find_net(signature, net)
         if found is not None:
             copied[net] = shield(found)
             return copied[net]
-        inverse = find_net(MASK ^ signature)
+        inverse = find_net(MASK ^ signature, net, True)
         if inverse is not None:
             output = fresh("net")
             add("INVx1_ASAP7_75t_L", {"A": inverse, "Y": output})
@@ -631,9 +655,9 @@ def main():
         domains[name] = clock
         say("new flop %s on %s" % (name, clock))
 
-    # Check every register and output against the patched netlist, on the search's state and on a
-    # second one that the search never saw
-    for seed in (args.seed, args.seed + 1):
+    # Check every register and output against the patched netlist, on the search's state, on the
+    # checking draws and on nine draws that neither the search nor the matching saw
+    for seed in [args.seed, args.seed + 1] + list(range(args.seed + 100, args.seed + 108)) + list(range(args.seed + 200, args.seed + 208)):
         state, base_sources, patched_value, target, output_target = draw(seed)
         flop_state = {qn_of(key): MASK ^ state[key] for key in flop_names}
         final_value = base_value(flop_state)
