@@ -815,10 +815,12 @@ every base file and digest alone, so make still rebuilds the base exactly.
    netlist, copied down to base nets with the same simulated function. A net
    whose function is nearly constant over the draws (an address decode, for
    example) is copied rather than matched, because a match there proves
-   little. Base cells that no longer drive anything are removed. The result
-   must match the patched netlist on every register and output over two
-   independent draws, or the script stops. Sign-off's equivalence check then
-   proves the ECO netlist against the patched netlist.
+   little. A base net that matches must also match on eight draws that the
+   search does not see. Base cells that no longer drive anything are removed.
+   The result must match the patched netlist on every register and output
+   over 18 draws, nine of which neither the search nor the matching saw, or
+   the script stops. Sign-off's equivalence check then proves the ECO netlist
+   against the patched netlist.
 3. ``flow/eco_pause.tcl`` places each new cell at the free sites nearest to
    the median of the pins it connects to, and uses an ECO square only where
    one lies within 20 µm of that point. Each new flop takes the clock leaf and scan enable of
@@ -878,4 +880,12 @@ sign-off counts 686 rerouted nets. Setup at SS was -16.38 ps before the swaps,
 on the same kind of path into the clock-gate enable of ``_62979_``, and
 +20.4 ps after 73 swaps. Hold at FF is +6.1 ps and the selector loop has
 44.8 ps. Sign-off of the ECO level passed with ``--release``.
+
+In release 1.3 the stepping starts from the metal fix (run ``pause-15``). The
+patch adds 123 cells, moves 19 readers of the valid bits and removes 9 dead
+cells, and the detailed router ended its one attempt with no marker. Setup at
+SS was -55.65 ps before the swaps, from ``pause_seen`` through the stall term
+into the clock-gate enable of ``_63070_``, and +17.02 ps after 146 swaps. Hold
+at FF is +2.89 ps and the selector loop has 68.2 ps (run record *The stepping
+on the final metal fix*).
 

@@ -145,3 +145,7 @@ size-1,signoff,,,,,,,,"signoff run --only size on the stepping's synthesized net
 metal-6,metal,17.3,0.0,3.6,,0,7105.5,45907,"clean clone at d851006: make metal-final on basefix-1; 18 spare gates, 3 spare flops, 5 spare delay cells, 0 cells added, removed, moved or resized; detailed routing 40 min to 0 markers; fix's endpoints at least +102.3 ps setup and +44.3 ps hold on extracted wires; M6 differs on 8 nets (6 of the fix), V6 and M7 as in the base"
 signoff-22,signoff,17.3,0.0,3.6,,0,7105.5,45907,"signoff run --record on metal-6: SIGNOFF PASS, 29 checks (frozen, equiv, rtl, size with 37,085 synthesized cells among them); port skew 39.5 ps, clock-pin slew 52.5 ps, IR 2.74%, power 112.20 mW; mutants 96.7% and 95.0%; metal own checks (REVISION 0x01), port trace of the metal copy (19,827 cycles, no difference) and mutant-proofs-metal pass"
 signoff-23,signoff,17.3,0.0,3.6,,0,7105.5,45907,"signoff run --release on metal-6 in the clean clone, with signoff-22's record: SIGNOFF PASS, 30 checks (lock and record included)"
+pause-14,eco,17.1,0.0,2.9,,0,7225.9,49817,"clean clone at ada2be7 (the first make eco-final at 64cbf77 stopped in the final stage with ORD-0007 on fix/route.odb): the stepping on metal-6; patch 114 cells added, 19 readers moved, 9 removed, checked on two draws; detailed routing 38 min to 0 markers, 69 cut nets released; swaps from -40.10 ps (133, 128 SLVT); selector loop 76.6 ps"
+signoff-24,signoff,17.1,0.0,2.8,,0,7225.9,49817,"signoff run --record on pause-14: SIGNOFF FAIL, 27 checks pass (frozen, lvs, drc, slack, gatesim, mutants among them); equiv and rtl fail on one register, gemv_datapath.selector.block_open, whose copied cone took a base net that matched on two draws only; the record rows of this run were not kept"
+metal-7,metal,17.3,0.0,3.6,,0,7105.5,45907,"same clone at 7cbf0f3: the metal stages again, since the metal patch stage reads scripts/eco_patch.py; synthesized netlist, patch, final database, DEF, netlist, SPEF and GDS byte-identical to metal-6 (SHA-256), so signoff-22 and signoff-23 stand"
+pause-15,eco,17.0,0.0,2.9,,0,7226.7,49826,"same clone at 7cbf0f3: the stepping on metal-7; patch 123 cells added, 19 readers moved, 9 removed, matched on 18 draws; 363 nets released by the global router; detailed routing 37 min to 0 markers, 69 cut nets released; swaps from -55.65 ps at _63070_/ENA (146, 139 SLVT); selector loop 68.2 ps; own checks (REVISION 0x10) and port trace of its copy pass"

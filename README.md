@@ -21,36 +21,40 @@ interface, sections Result held and Pause).
 
 <img src="runs/gemv_engine_routed.png" alt="routed gemv_engine, run basefix-1" width="240">
 
-Release 1.3 is not complete. Its base is built and signed off with
-`--release` (`signoff-19` and `signoff-20`), and so is its metal fix
-(`signoff-22` and `signoff-23`). The stepping is not yet built on the final
-metal fix. The state of each level is under Status.
+All three levels of release 1.3 are built on the registered resets and
+signed off with `--release`: the base (`signoff-19` and `signoff-20`), the
+metal fix (`signoff-22` and `signoff-23`) and the stepping (`signoff-25` and
+`signoff-26`). They were built stage by stage, and `make signoff` has not
+been run as one command. The state of each level is under Status.
 
 ## Targets and results
 
 The specification's targets for the base of release 1.3 (run `basefix-1`,
-sign-off `signoff-19` and `signoff-20`) and the metal fix (run `metal-6`, sign-off `signoff-22` and `signoff-23`), with
-the base of release 1.2 (`release-3`) beside them:
+sign-off `signoff-19` and `signoff-20`), the metal fix (run `metal-6`,
+sign-off `signoff-22` and `signoff-23`) and the stepping (run `pause-15`,
+sign-off `signoff-25` and `signoff-26`), with the base of release 1.2
+(`release-3`) beside them:
 
-| target | specification | base, release 1.3 | metal fix, release 1.3 | base, release 1.2 | run |
-|---|---|---|---|---|---|
-| core clock, setup at SS | 1.1 GHz (0.909 ns) | WNS +17.3 ps | +17.3 ps | +17.1 ps | sign-off |
-| hold at SS and FF | no violation | +19.2 ps SS, +3.7 ps FF | +19.0 ps, +3.6 ps | +18.3 ps, +6.2 ps | sign-off |
-| selector loop at SS, extracted | at least 60 ps | 81.8 ps | 81.8 ps | 108.3 ps | `make selector-loop` |
-| dense tile, one vector | at most 300 cycles | 288 cycles | 288 cycles | 288 cycles | bench `+test=workload` |
-| tile with half its groups zero | at most 184 cycles | 172 cycles | 172 cycles | 172 cycles | bench `+test=workload` |
-| selection to accumulator update | at most 8 cycles | 6 cycles | 6 cycles | 6 cycles | `make latency` |
-| cells | about 48,000 (sign-off's size check: at most 72,000 synthesized) | 37,168 synthesized, 45,907 placed | 37,085 synthesized, 45,907 placed (the base's) | 37,098 and 44,810 | sign-off |
-| metal fix: cells added, removed, moved or resized | 0 | | 0 (18 spare gates, 3 spare flops, 5 spare delay cells used) | | `frozen` |
-| utilization | 56% at the floorplan | 58.3% routed | 58.3% (the base's) | 57.9% | sign-off |
-| outline | about 2:3, portrait | die 172.26 × 257.31 µm | the same (frozen) | the same | |
-| SLVT share | at most 25% of cells | 0.8% | 0.8% | 0.7% | `make vt-share` |
-| tree insertion, clk against axi_clk | within 30 ps at SS | 322.5 and 336.0 ps, 13.5 ps apart | 322.4 and 336.0 ps, 13.6 ps apart | 11.7 ps apart | `make clock-trees` |
-| port skew | 5% of the period (45.5 ps) | 39.4 ps | 39.5 ps | 34.9 ps | sign-off |
-| clock-pin slew | at most 60 ps at TT | 52.5 ps | 52.5 ps | 38.5 ps | sign-off |
-| static IR drop | at most 3% per rail | 2.74% | 2.74% | 2.30% | sign-off |
-| power on the workload (estimate) | | 112.20 mW, 93.61 mW of it the macros' | 112.20 mW | 111.84 mW | sign-off |
-| routing markers, DRC, LVS | none | none | none | none | sign-off |
+| target | specification | base, release 1.3 | metal fix, release 1.3 | stepping, release 1.3 | base, release 1.2 | run |
+|---|---|---|---|---|---|---|
+| core clock, setup at SS | 1.1 GHz (0.909 ns) | WNS +17.3 ps | +17.3 ps | +17.0 ps | +17.1 ps | sign-off |
+| hold at SS and FF | no violation | +19.2 ps SS, +3.7 ps FF | +19.0 ps, +3.6 ps | +19.2 ps, +2.9 ps | +18.3 ps, +6.2 ps | sign-off |
+| selector loop at SS, extracted | at least 60 ps | 81.8 ps | 81.8 ps | 68.2 ps | 108.3 ps | `make selector-loop` |
+| dense tile, one vector | at most 300 cycles | 288 cycles | 288 cycles | 288 cycles | 288 cycles | bench `+test=workload` |
+| tile with half its groups zero | at most 184 cycles | 172 cycles | 172 cycles | 172 cycles | 172 cycles | bench `+test=workload` |
+| selection to accumulator update | at most 8 cycles | 6 cycles | 6 cycles | 6 cycles | 6 cycles | `make latency` |
+| cells | about 48,000 (sign-off's size check: at most 72,000 synthesized) | 37,168 synthesized, 45,907 placed | 37,085 synthesized, 45,907 placed (the base's) | 37,139 synthesized, 46,021 placed | 37,098 and 44,810 | sign-off |
+| metal fix: cells added, removed, moved or resized | 0 | | 0 (18 spare gates, 3 spare flops, 5 spare delay cells used) | | | `frozen` |
+| stepping: cells added or moved, against the metal fix | at most 300 | | | 123 added, 0 moved (9 removed, 142 resized by the swaps) | | `frozen` |
+| utilization | 56% at the floorplan | 58.3% routed | 58.3% (the base's) | 58.3% | 57.9% | sign-off |
+| outline | about 2:3, portrait | die 172.26 × 257.31 µm | the same (frozen) | the same (frozen) | the same | |
+| SLVT share | at most 25% of cells | 0.8% | 0.8% | 1.1% | 0.7% | `make vt-share` |
+| tree insertion, clk against axi_clk | within 30 ps at SS | 322.5 and 336.0 ps, 13.5 ps apart | 322.4 and 336.0 ps, 13.6 ps apart | 322.5 and 336.2 ps, 13.7 ps apart | 11.7 ps apart | `make clock-trees` |
+| port skew | 5% of the period (45.5 ps) | 39.4 ps | 39.5 ps | 40.1 ps | 34.9 ps | sign-off |
+| clock-pin slew | at most 60 ps at TT | 52.5 ps | 52.5 ps | 52.5 ps | 38.5 ps | sign-off |
+| static IR drop | at most 3% per rail | 2.74% | 2.74% | 2.74% | 2.30% | sign-off |
+| power on the workload (estimate) | | 112.20 mW, 93.61 mW of it the macros' | 112.20 mW | 112.22 mW | 111.84 mW | sign-off |
+| routing markers, DRC, LVS | none | none | none | none | none | sign-off |
 
 Release 1.2's recovery pass set targets of its own:
 
@@ -218,13 +222,25 @@ exact copy down to registers and ports missed setup by 142.5 ps. The patch
 now takes a base logic net only if it also matches on eight more draws (run
 record `runs/spares_metal.rst`).
 
-The stepping (`gemv_engine_eco`) is not yet built on the final metal fix. Its
-build on `metal-6` had reached detailed routing when this state was recorded,
-with a netlist patch that adds 114 cells, moves 19 readers and removes 9 dead
-cells. Two builds on earlier metal fixes were stopped, since each start was
-already known to be wrong. Its patches are rebased on the registered resets,
-its copy passes lock, design, bench, coverage and mutants in CI, and its
-synthesized netlist passes the size check (37,139 cells, `size-1`).
+The stepping (`pause-15`, 7cbf0f3) is built on that metal fix and signed off
+with `--record` (`signoff-25`, SIGNOFF PASS, 29 checks, among them `frozen`,
+`equiv` and `rtl`), and then with `--release` (`signoff-26`). Its own checks
+(`REVISION` 0x10) and the port trace of its copy passed. Its netlist patch
+adds 123 cells, moves 19 readers of the valid bits and removes 9 dead cells,
+and the detailed router ended with no marker in 37 minutes. Its first build
+on `metal-6` (`pause-14`) failed `equiv` and `rtl` at
+`gemv_datapath.selector.block_open` (`signoff-24`): the copied cone of that
+register had taken a base net that matched on two random draws only. The
+patch now takes a base net only if it also matches on eight more draws, as the
+metal patch does, and checks the result on 18. The metal patch stage reads the
+same script, so the metal fix was built again (`metal-7`); its final
+database, DEF, netlist, SPEF and GDS came out byte-identical to `metal-6`'s,
+so its sign-off stands (run record `runs/stepping_metal.rst`).
+
+`make handoff-views` built and checked the views of all three levels, and the
+integration notes' port figures were written again from them (`handoff-8`,
+HANDOFF PASS on each level; the metal fix's figures lie at most 10.5 ps above
+the base's, the stepping's at most 13.2 ps).
 
 Open items, listed in `tb/pending`:
 - Holding M6, M7 and their vias in the metal fix. The second attempt
@@ -232,20 +248,27 @@ Open items, listed in `tb/pending`:
   held M7 and V6 but changed 9 nets on M6, 7 of them the fix's own. The first
   (`metal-1`) had changed 35 nets on M6 and 12 on M7. One attempt remains, one
   that keeps the fix's own nets below M6.
-- The stepping's setup before its swaps, -16.38 ps at SS in `release-3`
-  against -10 ps, from three attempts of release 1.2; not measured again.
+- The stepping's setup before its swaps: -55.65 ps at SS in `pause-15`
+  against -10 ps (-16.38 ps in `release-3`), on the stall term's path into a
+  clock-gate enable; +17.02 ps after the swaps. Three attempts of release 1.2
+  missed it.
 
 Other weaknesses: hold at FF in the base is +3.7 ps, 1.3 ps short of the
 5 ps that release 1.2 set itself, on the input path from `a_data[107]`, where
-the swaps found no cell to slow. Port skew is 39.4 ps against 45.5 ps. The
+the swaps found no cell to slow; in the stepping it is +2.9 ps (+6.1 ps in
+`release-3`). Port skew is 39.4 ps in the base and 40.1 ps in the stepping,
+against 45.5 ps. The
 hand-off views are written without derates, and the figures that the chip
 must add stand in the integration notes. The SRAMs' figures in the views are
 typical at every corner. Mutants 3, 107 and 12 survive in the base's mutation
 run (93.3% and 95.0% caught, limits 85% and 70%), and each was proved
 equivalent to the RTL at the ports of its module by a formal miter
 (`mutproof-11`, `make mutant-proofs`; *Barwon-GEMV verification*, section
-Survivors). The stepping's netlist patch matches base nets on two draws, as
-the metal patch did before d851006, and has not had that check tightened.
+Survivors). The metal fix and the stepping leave 3 and 107 (96.7% and 95.0%
+caught in `signoff-22` and `signoff-25`). The netlist patches of both
+revisions judge a base net by simulation on random draws, not by proof; a net
+that differs on fewer patterns than the draws cover can still be taken, and
+sign-off's `equiv` and `rtl` checks are what catch it.
 
 Release 1.2 is commit 0fb0f9c for the layout and commit 6d13ea0 for the
 hand-off, built from a clean clone in `release-3` (run record
