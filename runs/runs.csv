@@ -149,3 +149,7 @@ pause-14,eco,17.1,0.0,2.9,,0,7225.9,49817,"clean clone at ada2be7 (the first mak
 signoff-24,signoff,17.1,0.0,2.8,,0,7225.9,49817,"signoff run --record on pause-14: SIGNOFF FAIL, 27 checks pass (frozen, lvs, drc, slack, gatesim, mutants among them); equiv and rtl fail on one register, gemv_datapath.selector.block_open, whose copied cone took a base net that matched on two draws only; the record rows of this run were not kept"
 metal-7,metal,17.3,0.0,3.6,,0,7105.5,45907,"same clone at 7cbf0f3: the metal stages again, since the metal patch stage reads scripts/eco_patch.py; synthesized netlist, patch, final database, DEF, netlist, SPEF and GDS byte-identical to metal-6 (SHA-256), so signoff-22 and signoff-23 stand"
 pause-15,eco,17.0,0.0,2.9,,0,7226.7,49826,"same clone at 7cbf0f3: the stepping on metal-7; patch 123 cells added, 19 readers moved, 9 removed, matched on 18 draws; 363 nets released by the global router; detailed routing 37 min to 0 markers, 69 cut nets released; swaps from -55.65 ps at _63070_/ENA (146, 139 SLVT); selector loop 68.2 ps; own checks (REVISION 0x10) and port trace of its copy pass"
+signoff-25,signoff,17.0,0.0,2.9,,0,7115.8,46021,"signoff run --record on pause-15 in the clean clone: SIGNOFF PASS, 29 checks (frozen with 123 cells added and 0 moved, equiv, rtl, size with 37,139 synthesized cells among them); port skew 40.1 ps, clock-pin slew 52.5 ps, IR 2.74%, power 112.22 mW; mutants 96.7% and 95.0%; 487 nets rerouted against the metal fix"
+handoff-8,handoff,,,,,,,,"clean clone at 7cbf0f3: make handoff-views for gemv_engine_metal (on metal-6's files, which metal-7 equals) and gemv_engine_eco (pause-15), handoff_margins.py over the three levels with --run handoff-8, then the check of each level: HANDOFF PASS on all three, 585 signal pins agree; r_valid clock-to-output at SS 511.0 (base), 500.6 (metal fix), 505.3 ps (stepping); the metal fix's figures at most 10.5 ps and the stepping's at most 13.2 ps above the base's"
+signoff-26,signoff,17.0,0.0,2.9,,0,7115.8,46021,"signoff run --release on pause-15 in the clean clone, with signoff-25's record: SIGNOFF PASS, 30 checks (lock and record included), 20 min"
+ci-19,ci,,,,,,,,".ci/run on a clean clone of 51c1da2 with an empty HOME: exit 0 in 13 min 49 s, a sign-off run beside it"

@@ -16,20 +16,20 @@ gemv_engine,timed_endpoints,37992
 gemv_engine,wire_length_um,750131
 gemv_engine_eco,bench_dense_tile_cycles,288
 gemv_engine_eco,bench_sparse_tile_cycles,172
-gemv_engine_eco,cell_area_um2,6981.94
+gemv_engine_eco,cell_area_um2,7115.75
 gemv_engine_eco,core_area_um2,43401
 gemv_engine_eco,die_area_um2,44324.2
-gemv_engine_eco,eco_cells,124
-gemv_engine_eco,excepted_endpoints,56
+gemv_engine_eco,eco_cells,123
+gemv_engine_eco,excepted_endpoints,24
 gemv_engine_eco,exceptions,6
-gemv_engine_eco,hold_slack_ns,0.006109
+gemv_engine_eco,hold_slack_ns,0.002949
 gemv_engine_eco,max_delays_ns,5.909
 gemv_engine_eco,period_ns,0.909
-gemv_engine_eco,power_mw,111.863
-gemv_engine_eco,setup_slack_ns,0.020354
-gemv_engine_eco,synth_cells,37071
-gemv_engine_eco,timed_endpoints,37832
-gemv_engine_eco,wire_length_um,750970
+gemv_engine_eco,power_mw,112.225
+gemv_engine_eco,setup_slack_ns,0.017019
+gemv_engine_eco,synth_cells,37139
+gemv_engine_eco,timed_endpoints,38010
+gemv_engine_eco,wire_length_um,751942
 gemv_engine_metal,bench_dense_tile_cycles,288
 gemv_engine_metal,bench_sparse_tile_cycles,172
 gemv_engine_metal,cell_area_um2,7105.49

@@ -94,3 +94,39 @@ slew is 74 ps against 56.
 
 The stepping's own checks (``make -k eco-own-checks``, REVISION 0x10) passed,
 and so did the port trace of its copy (19,827 cycles, no difference).
+
+Sign-off
+--------
+
+``signoff run signoff/gemv_engine_eco.toml --record`` on ``pause-15``
+(``signoff-25``, 22 minutes at 8 threads) gave SIGNOFF PASS with 29 checks:
+
+::
+
+   equiv     8076 of 8076 registers' next states proved equal to the synthesised netlist
+   rtl       8206 of 8206 registers' next states proved equal to the RTL
+   frozen    clock_tree, pins, pin_order, outline: 0 changes
+   clocks    slew/func/TT 52.519 ps (at most 60); port skew 40.1 ps (at most 45.5)
+   ir        drop/VSS 2.7427 % (at most 3)
+   mutants   96.667 % (29 of 30), control 95 % (19 of 20)
+
+It counts 123 cells added, 0 moved, 9 removed, 142 resized and 487 nets
+rerouted against the metal fix, setup +17.0 ps at SS and hold +2.9 ps at FF,
+and 112.22 mW on the workload.
+
+Hand-off views
+--------------
+
+``make handoff-views`` built the views of the metal fix and the stepping, and
+``flow/handoff_margins.py`` wrote the integration notes' port figures from the
+views of all three levels (``handoff-8``). Each level's check then passed:
+
+::
+
+   gemv_engine        r_valid clock-to-output SS 511.0, TT 389.1, FF 319.5 ps; at most 68.7 ps setup, 179.5 ps hold (w_ready)
+   gemv_engine_metal  r_valid SS 500.6, TT 378.9, FF 309.6 ps; within 10.5 ps of the base's figures
+   gemv_engine_eco    r_valid SS 505.3, TT 382.5, FF 312.6 ps; within 13.2 ps of the base's figures
+
+``signoff run signoff/gemv_engine_eco.toml --release`` then gave SIGNOFF
+PASS with 30 checks, lock and record (18 of 18 figures) among them
+(``signoff-26``, 20 minutes).

@@ -114,8 +114,8 @@ surviving mutants and their demonstration on caught ones, the latency and
 four-state checks on the RTL, and the simulation of an AXI reset against the
 take of a start on the synthesized netlist with cell delays (`make
 reset-take`), with its demonstration on the RTL from before the reset
-registers (`make test-reset-take`). On a clean clone of 6f3a430 it took
-11 min 42 s (`ci-17`), with a detailed route running beside it.
+registers (`make test-reset-take`). On a clean clone of 51c1da2 it took
+13 min 49 s (`ci-19`), with a sign-off run beside it.
 
 `make signoff` builds the three levels to GDS from the committed files, runs
 `signoff run --release` on `signoff/gemv_engine.toml`,
