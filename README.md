@@ -195,9 +195,7 @@ scripted ECO after the swaps (`basefix-1`; run record
 `runs/reset_registers.rst`). Its sign-off gave SIGNOFF PASS with `--record`
 (`signoff-19`, 28 checks) and then with `--release` (`signoff-20`, 29 checks,
 lock and record included), and the project's own checks, the port trace and
-the mutant proofs passed. `make handoff-views LEVEL=gemv_engine` built and
-checked its views, and the integration notes' port figures were written from
-them (`handoff-7`). The integration notes' clock and supply figures are still
+the mutant proofs passed. The integration notes' clock and supply figures are still
 release 1.2's (`release-3`). `make signoff` was not run as one command.
 
 The base keeps its 660 spare cells in 41 clusters (1.44% of the placed cells,
